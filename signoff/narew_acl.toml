@@ -1,0 +1,34 @@
+include = "signoff/narew_acl.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/narew_acl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/narew_acl_shift.sdc"]
+
+# MACROS
+# The kit's model ORs each write into the old word, so every simulation uses the project's own model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

@@ -1,0 +1,45 @@
+// Simulation model of the kit's 256x64 SRAM macro with a plain write.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+  output reg [63:0]  rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [63:0]  wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [63:0]  mem [0:255];
+  integer     i;
+
+  // The read returns the old word on a write cycle. An unknown address or write
+  // enable with chip enable high spoils every word, as the kit's model does.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ((^addr_in === 1'bx) || (^we_in === 1'bx)) begin
+        for (i = 0; i < 256; i = i + 1)
+          mem[i] <= {64{1'bx}};
+        rd_out <= {64{1'bx}};
+      end
+      else begin
+        rd_out <= mem[addr_in];
+        if (we_in)
+          mem[addr_in] <= wd_in;
+      end
+    end
+    else if (ce_in === 1'b0) begin
+      rd_out <= {64{1'bx}};
+    end
+    else begin
+      if (we_in !== 1'b0)
+        for (i = 0; i < 256; i = i + 1)
+          mem[i] <= {64{1'bx}};
+      rd_out <= {64{1'bx}};
+    end
+  end
+endmodule
