@@ -49,7 +49,9 @@
     "top": "narew_acl_tb",
     "files": [
       "tb/acl_tb_pkg.sv",
+      "tb/acl_tb_if.sv",
       "tb/acl_tb_scoreboard.sv",
+      "tb/acl_tb_env.sv",
       "tb/narew_acl_tb.sv"
     ],
     "inc": [],

@@ -98,10 +98,10 @@ one bit string from its most significant bit down to bit 0, with initial value
 ====  ==========  =======================
 Way   Polynomial  Terms
 ====  ==========  =======================
-0     0x07        x^8 + x^2 + x + 1
-1     0x1D        x^8 + x^4 + x^3 + x^2 + 1
-2     0x2F        x^8 + x^5 + x^3 + x^2 + x + 1
-3     0x9B        x^8 + x^7 + x^4 + x^3 + x + 1
+0     0x1D        x^8 + x^4 + x^3 + x^2 + 1
+1     0x2B        x^8 + x^5 + x^3 + x + 1
+2     0x4D        x^8 + x^6 + x^3 + x^2 + 1
+3     0x87        x^8 + x^7 + x^2 + x + 1
 ====  ==========  =======================
 
 A rule word from way ``w`` hits when all of these hold:

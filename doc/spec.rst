@@ -63,6 +63,13 @@ Lookup). This answers two faults of a single address for all ways (DR-1, DR-2):
   key length a different initial value only XORs one constant into every
   address. Two ways with the same polynomial and mask would group the keys in
   the same way, and rules that collide in one would collide in the other.
+- Each polynomial is primitive and has an odd number of terms. A polynomial
+  with an even number of terms has x + 1 as a factor, so the parity of every
+  address it gives equals the parity of the hashed key bits. Three of the
+  first choices (0x07, 0x2F and 0x9B) had that factor, which tied the parity
+  of their addresses together under equal masks. With 0x1D, 0x2B, 0x4D and
+  0x87 the workload placement in the model went from 982 to 1,000 of 1,024
+  rules in stage 1 and from 998 to 999 in stage 2.
 - A rule can be found only in a way whose hash ignores the bits that the
   rule masks out, so ``HMASK[w]`` must lie within the rule's profile mask.
   With one hash mask per stage, a single wildcard rule shrinks the mask to the

@@ -38,26 +38,35 @@ def read_memh(name):
 
 
 # CRC
-CATALOGUE_CHECK = (0xF4, 0x37, 0x3E, 0xEA)
+# Check values of "123456789" for catalogued CRC-8s with init 0, no reflection
+# and no final XOR: SMBUS, GSM-A, OPENSAFETY and LTE.
+CATALOGUE_CHECK = {0x07: 0xF4, 0x1D: 0x37, 0x2F: 0x3E, 0x9B: 0xEA}
 
 KNOWN_CRC = (
-    ((1 << 104) - 1, 104, (0xA3, 0x74, 0x5C, 0x5A)),
-    (1, 104, (0x07, 0x1D, 0x2F, 0x9B)),
-    (1 << 103, 104, (0xF1, 0xCE, 0xF2, 0xF7)),
-    (0x0123456789ABCDEF0123456789, 104, (0x98, 0xCF, 0x13, 0xEA)),
-    ((1 << 92) - 1, 92, (0x44, 0x04, 0xD8, 0xAA)),
-    (1 << 91, 92, (0xE6, 0x86, 0x34, 0x7F)),
-    (0xFEDCBA9876543210FEDCBA9, 92, (0xE0, 0xD1, 0x67, 0x34)),
+    ((1 << 104) - 1, 104, (0x74, 0x68, 0xB6, 0x40)),
+    (1, 104, (0x1D, 0x2B, 0x4D, 0x87)),
+    (1 << 103, 104, (0xCE, 0xDC, 0x6D, 0xE0)),
+    (0x0123456789ABCDEF0123456789, 104, (0xCF, 0x5E, 0x0A, 0x82)),
+    ((1 << 92) - 1, 92, (0x04, 0x8A, 0x67, 0x7F)),
+    (1 << 91, 92, (0x86, 0x4F, 0x72, 0x03)),
+    (0xFEDCBA9876543210FEDCBA9, 92, (0xD1, 0xF8, 0xEE, 0xA7)),
 )
 
 
 def test_bitwise_crc_matches_catalogue():
-    # CRC-8/SMBUS, GSM-A, OPENSAFETY and LTE share init 0, no reflection and
-    # no final XOR with the four ways, so their check values apply.
     message = int.from_bytes(b"123456789", "big")
-    for way, polynomial in enumerate(acl.POLYNOMIALS):
-        assert bitwise_crc(message, 72, polynomial) == CATALOGUE_CHECK[way]
-        assert acl.crc8(message, 72, way) == CATALOGUE_CHECK[way]
+    for polynomial, check in CATALOGUE_CHECK.items():
+        assert bitwise_crc(message, 72, polynomial) == check
+    # Way 0 uses the GSM-A polynomial, the only catalogued one of the four.
+    assert acl.crc8(message, 72, 0) == CATALOGUE_CHECK[0x1D]
+
+
+def test_polynomials_not_divisible_by_x_plus_1():
+    # An even number of terms would make each address's bit parity equal the
+    # parity of the hashed key bits, which ties the ways together.
+    for polynomial in acl.POLYNOMIALS:
+        assert bin(polynomial | 0x100).count("1") % 2 == 1
+    assert len(set(acl.POLYNOMIALS)) == 4
 
 
 @pytest.mark.parametrize("key, width, expected", KNOWN_CRC)

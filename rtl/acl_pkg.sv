@@ -48,7 +48,7 @@ package acl_pkg;
 
   // HASH
   localparam int HASH_W = KEY1_W;
-  localparam logic [WAYS*8-1:0] CRC_POLY = {8'h9B, 8'h2F, 8'h1D, 8'h07};  // way 0 lowest
+  localparam logic [WAYS*8-1:0] CRC_POLY = {8'h87, 8'h4D, 8'h2B, 8'h1D};  // way 0 lowest
 
   // The stage-2 key is zero-extended to HASH_W bits. Leading zeros leave a
   // zero-initialized CRC at zero, so the same function serves both keys.
