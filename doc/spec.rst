@@ -68,8 +68,8 @@ Lookup). This answers two faults of a single address for all ways (DR-1, DR-2):
   address it gives equals the parity of the hashed key bits. Three of the
   first choices (0x07, 0x2F and 0x9B) had that factor, which tied the parity
   of their addresses together under equal masks. With 0x1D, 0x2B, 0x4D and
-  0x87 the workload placement in the model went from 982 to 1,000 of 1,024
-  rules in stage 1 and from 998 to 999 in stage 2.
+  0x87 the model's workload placement with eight profiles went from 982 to
+  1,000 of 1,024 rules in stage 1 and from 998 to 999 in stage 2.
 - A rule can be found only in a way whose hash ignores the bits that the
   rule masks out, so ``HMASK[w]`` must lie within the rule's profile mask.
   With one hash mask per stage, a single wildcard rule shrinks the mask to the

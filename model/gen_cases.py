@@ -33,7 +33,10 @@ from narew_acl_model import (
 )
 
 SEED = 5113
-PROFILE_COUNT = 8
+PROFILE_COUNT = 4
+RULE_SETS = placement.RULE_SETS[PROFILE_COUNT]
+STAGE1_PROFILES = RULE_SETS[STAGE1].profiles
+STAGE2_PROFILES = RULE_SETS[STAGE2].profiles
 TABLE_RULES = WAYS * ENTRIES
 LIVE_RULES = 192
 HEADERS = 1500
@@ -48,6 +51,7 @@ PORT_BITS = 0xF << 128
 Template = namedtuple("Template", "meta first")
 Live = namedtuple("Live", "rule way address template parent")
 SHADOW_PAIRS = 6
+TWIN_HEADERS = 4
 
 
 # REGISTER WRITES
@@ -84,11 +88,11 @@ class Setup:
 # CONFIGURATION
 def configure(setup, rng):
     for stage in (STAGE1, STAGE2):
-        for way, mask in enumerate(placement.HASH_MASKS[stage]):
+        for way, mask in enumerate(RULE_SETS[stage].hash_masks):
             for i in range(4):
                 setup.configure(HMASK_BASE[stage] + 16 * way + 4 * i, (mask >> (32 * i)) & 0xFFFFFFFF)
     for stage in (STAGE1, STAGE2):
-        for profile, mask in enumerate(placement.PROFILES[stage]):
+        for profile, mask in enumerate(RULE_SETS[stage].profiles):
             for i in range(4):
                 setup.configure(PMASK_BASE[stage] + 16 * profile + 4 * i, (mask >> (32 * i)) & 0xFFFFFFFF)
 
@@ -117,8 +121,8 @@ def place_all(stage, rules, rng):
     placed = placement.place(
         stage,
         [rules[i].rule for i in order],
-        placement.PROFILES[stage],
-        placement.HASH_MASKS[stage],
+        RULE_SETS[stage].profiles,
+        RULE_SETS[stage].hash_masks,
     )
     slots = [None] * len(rules)
     for position, index in enumerate(order):
@@ -181,10 +185,11 @@ def live_rules(rules, slots, chosen, templates=None):
 
 def twin_slot(stage, rule, occupied, rng):
     """A free slot that every header hitting rule also reads."""
-    ways = placement.allowed_ways(placement.PROFILES[stage][rule.profile], placement.HASH_MASKS[stage])
+    hash_masks = RULE_SETS[stage].hash_masks
+    ways = placement.allowed_ways(RULE_SETS[stage].profiles[rule.profile], hash_masks)
     rng.shuffle(ways)
     for way in ways:
-        address = way_address(stage, way, rule.key, placement.HASH_MASKS[stage][way])
+        address = way_address(stage, way, rule.key, hash_masks[way])
         if (way, address) not in occupied:
             return way, address
     return None
@@ -211,7 +216,10 @@ def write_stage(setup, stage, live, rng):
     for target in targets:
         slot = twin_slot(stage, target.rule, occupied, rng)
         if slot:
-            twin = target.rule._replace(profile=8 + rng.randrange(8), priority=63)
+            # Same low index bits as the target's profile, so a decode of those bits alone would hit
+            profile = target.rule.profile
+            profile += PROFILE_COUNT * rng.randint(1, (15 - profile) // PROFILE_COUNT)
+            twin = target.rule._replace(profile=profile, priority=63)
             setup.rule(stage, slot[0], slot[1], pack_rule(stage, twin), OP_RULE_WRITE)
             return live[bad], target
     raise RuntimeError("no free slot for the twin rule")
@@ -219,7 +227,7 @@ def write_stage(setup, stage, live, rng):
 
 # STAGE 1
 def stage1_rules(setup, rng):
-    rules = placement.mixed_rules(STAGE1, TABLE_RULES, rng)
+    rules = placement.mixed_rules(STAGE1, RULE_SETS[STAGE1], TABLE_RULES, rng)
     slots, fill = place_all(STAGE1, rules, rng)
     chosen = select_groups(rules, slots, LIVE_RULES)
     live = live_rules(rules, slots, chosen)
@@ -228,7 +236,7 @@ def stage1_rules(setup, rng):
 
 
 def hit_stage1(rule, rng):
-    mask = placement.STAGE1_PROFILES[rule.profile]
+    mask = STAGE1_PROFILES[rule.profile]
     return (rng.getrandbits(256) & ~mask) | (rule.key & mask)
 
 
@@ -256,7 +264,7 @@ def stage2_group(model, template, profile, varied, rng):
     """Rules and their headers that differ in the selected bytes of varied slots."""
     class_index = model.resolve(template.meta)[5]
     selects = model.selects[class_index]
-    mask = placement.STAGE2_PROFILES[profile]
+    mask = STAGE2_PROFILES[profile]
     members = []
     for _ in range(rng.randint(4, 12) if varied else 1):
         meta = template.meta
@@ -269,7 +277,7 @@ def stage2_group(model, template, profile, varied, rng):
 
 
 def stage2_rules(setup, model, templates, rng):
-    weights = placement.STAGE2_WEIGHTS
+    weights = RULE_SETS[STAGE2].weights
     hit_templates = [t for t in templates if t.first]
     default_templates = [t for t in templates if not t.first]
     rules = []
@@ -278,8 +286,8 @@ def stage2_rules(setup, model, templates, rng):
     groups = []
     while len(rules) < TABLE_RULES:
         profile = rng.choices(range(len(weights)), weights)[0]
-        mask = placement.STAGE2_PROFILES[profile]
-        priority = placement.STAGE2_PRIORITY[profile]
+        mask = STAGE2_PROFILES[profile]
+        priority = RULE_SETS[STAGE2].priority[profile]
         if rng.random() < 0.15:
             priority = rng.choice((0, 63, rng.randrange(64)))
         varied = [j for j in range(4) if (mask >> (8 * j)) & 0xFF]
@@ -289,7 +297,7 @@ def stage2_rules(setup, model, templates, rng):
             parent_index = rng.choice(rng.choice(groups[-3:]))
             parent = rules[parent_index].rule
             template = headers[parent_index]
-            parent_mask = placement.STAGE2_PROFILES[parent.profile]
+            parent_mask = STAGE2_PROFILES[parent.profile]
             varied = [j for j in varied if not (parent_mask >> (8 * j)) & 0xFF]
             if rng.random() < 0.5:
                 priority = parent.priority
@@ -334,11 +342,11 @@ def hit_stage2(model, entry, rng):
     template = entry.template
     class_index = model.resolve(template.meta)[5]
     selects = model.selects[class_index]
-    mask = placement.STAGE2_PROFILES[entry.rule.profile]
+    mask = STAGE2_PROFILES[entry.rule.profile]
     fixed = PORT_BITS
     if template.first:
         way, address = template.first
-        fixed = placement.STAGE1_PROFILES[unpack_rule(STAGE1, model.tables[STAGE1][way][address]).profile]
+        fixed = STAGE1_PROFILES[unpack_rule(STAGE1, model.tables[STAGE1][way][address]).profile]
     for slot in range(10):
         if (mask >> (8 * slot)) & 0xFF:
             fixed |= 0xFF << (8 * selects[slot])
@@ -366,7 +374,7 @@ def overlap(model, live1, live2, rng):
     for _ in range(20):
         if stage == STAGE1:
             meta = hit_stage1(parent.rule, rng)
-            mask = placement.STAGE1_PROFILES[shadow.rule.profile]
+            mask = STAGE1_PROFILES[shadow.rule.profile]
             meta = (meta & ~mask) | (shadow.rule.key & mask)
             key = meta & ((1 << 104) - 1)
         else:
@@ -377,11 +385,14 @@ def overlap(model, live1, live2, rng):
     return None
 
 
-def make_headers(model, live1, live2, rng):
+def make_headers(model, live1, live2, twin1, twin2, rng):
     via_hit = [e for e in live2 if e.template.first]
     via_default = [e for e in live2 if not e.template.first]
+    # Hits on the rules copied under out-of-range profile indexes, placed at random
+    twin_hits = [hit_stage1(twin1.rule, rng) for _ in range(TWIN_HEADERS)]
+    twin_hits += [hit_stage2(model, twin2, rng) for _ in range(TWIN_HEADERS)]
     metas = []
-    while len(metas) < HEADERS:
+    while len(metas) < HEADERS - len(twin_hits):
         draw = rng.random()
         if draw < 0.24 or 0.68 <= draw < 0.75:
             entry = rng.choice(via_hit if draw < 0.24 else via_default)
@@ -396,7 +407,10 @@ def make_headers(model, live1, live2, rng):
             metas.append(meta if meta is not None else hit_stage1(rng.choice(live1).rule, rng))
         else:
             metas.append(random_miss(model, rng))
-    return [(meta, frame_length(rng), number & 0xFF) for number, meta in enumerate(metas[:HEADERS])]
+    metas = metas[: HEADERS - len(twin_hits)]
+    for meta in twin_hits:
+        metas.insert(rng.randrange(len(metas) + 1), meta)
+    return [(meta, frame_length(rng), number & 0xFF) for number, meta in enumerate(metas)]
 
 
 def preset_counters(setup, model, headers, rng):
@@ -441,11 +455,11 @@ def generate(out_dir, log=sys.stdout):
 
     configure(setup, rng)
     config_writes = len(setup.lines)
-    live1, bad1, _, fill1 = stage1_rules(setup, rng)
+    live1, bad1, twin1, fill1 = stage1_rules(setup, rng)
     templates = stage1_templates(model, live1, bad1, rng)
-    live2, _, _, fill2 = stage2_rules(setup, model, templates, rng)
+    live2, _, twin2, fill2 = stage2_rules(setup, model, templates, rng)
     rule_writes = len(setup.lines) - config_writes
-    headers = make_headers(model, live1, live2, rng)
+    headers = make_headers(model, live1, live2, twin1, twin2, rng)
     preset_counters(setup, model, headers, rng)
     if len(setup.lines) > WRITE_LIMIT:
         raise RuntimeError("%d register writes, more than %d" % (len(setup.lines), WRITE_LIMIT))

@@ -37,27 +37,6 @@ SOURCE_PORT = field(64, 16)
 DEST_PORT = field(80, 16)
 PROTOCOL = field(96, 8)
 
-# STAGE-1 PROFILES, HASH MASKS AND GROUP FIELDS
-STAGE1_PROFILES = (
-    key_mask(STAGE1),
-    SOURCE_IP | DEST_IP | DEST_PORT | PROTOCOL,
-    prefix(0, 24) | DEST_IP | DEST_PORT | PROTOCOL,
-    SOURCE_IP | DEST_IP | PROTOCOL,
-    prefix(0, 16) | prefix(32, 24) | PROTOCOL,
-    DEST_IP | DEST_PORT | PROTOCOL,
-    prefix(32, 24) | DEST_PORT | PROTOCOL,
-    prefix(32, 16),
-)
-STAGE1_HASH_MASKS = (
-    prefix(0, 16) | prefix(32, 24) | PROTOCOL,
-    prefix(32, 24) | PROTOCOL,
-    prefix(32, 24) | PROTOCOL,
-    prefix(32, 16),
-)
-STAGE1_VARIED = (DEST_IP,) * 8
-STAGE1_PRIORITY = (60, 50, 40, 40, 30, 20, 20, 10)
-STAGE1_WEIGHTS = (24, 16, 12, 16, 14, 8, 6, 4)
-
 # STAGE-2 KEY FIELDS
 LABEL = field(80, 12)
 
@@ -66,32 +45,93 @@ def slots(first, last):
     return field(8 * first, 8 * (last - first + 1))
 
 
-# STAGE-2 PROFILES, HASH MASKS AND GROUP FIELDS
-STAGE2_PROFILES = (
-    key_mask(STAGE2),
-    LABEL | slots(0, 7),
-    LABEL | slots(0, 5),
-    LABEL | slots(0, 3) | slots(8, 9),
-    LABEL | slots(0, 3),
-    LABEL | slots(0, 2),
-    LABEL | slots(0, 1),
-    LABEL | slots(0, 0),
-)
-STAGE2_HASH_MASKS = (
-    LABEL | slots(0, 3),
-    LABEL | slots(0, 1),
-    LABEL | slots(0, 1),
-    LABEL | slots(0, 0),
-)
-STAGE2_VARIED = (slots(0, 3),) * 8
-STAGE2_PRIORITY = (60, 50, 40, 40, 30, 20, 20, 10)
-STAGE2_WEIGHTS = (24, 16, 12, 16, 14, 8, 6, 4)
+# RULE SETS
+# A set gives each profile's mask, the field varied within a group, its
+# priority and its share of the rules, and each way's hash mask. A way holds
+# only the profiles whose mask covers its hash mask. The workload uses the
+# four-profile set of the RTL's default, and the fill study keeps the
+# eight-profile set that the placement was first sized with.
+RuleSet = namedtuple("RuleSet", "profiles hash_masks varied priority weights")
 
-PROFILES = (STAGE1_PROFILES, STAGE2_PROFILES)
-HASH_MASKS = (STAGE1_HASH_MASKS, STAGE2_HASH_MASKS)
-VARIED = (STAGE1_VARIED, STAGE2_VARIED)
-PRIORITY = (STAGE1_PRIORITY, STAGE2_PRIORITY)
-WEIGHTS = (STAGE1_WEIGHTS, STAGE2_WEIGHTS)
+# STAGE-1 SETS
+STAGE1_EIGHT = RuleSet(
+    profiles=(
+        key_mask(STAGE1),
+        SOURCE_IP | DEST_IP | DEST_PORT | PROTOCOL,
+        prefix(0, 24) | DEST_IP | DEST_PORT | PROTOCOL,
+        SOURCE_IP | DEST_IP | PROTOCOL,
+        prefix(0, 16) | prefix(32, 24) | PROTOCOL,
+        DEST_IP | DEST_PORT | PROTOCOL,
+        prefix(32, 24) | DEST_PORT | PROTOCOL,
+        prefix(32, 16),
+    ),
+    hash_masks=(
+        prefix(0, 16) | prefix(32, 24) | PROTOCOL,
+        prefix(32, 24) | PROTOCOL,
+        prefix(32, 24) | PROTOCOL,
+        prefix(32, 16),
+    ),
+    varied=(DEST_IP,) * 8,
+    priority=(60, 50, 40, 40, 30, 20, 20, 10),
+    weights=(24, 16, 12, 16, 14, 8, 6, 4),
+)
+
+# Exact 5-tuples, any source port, a prefix pair, and a destination /16 that
+# only way 3 can hold
+STAGE1_FOUR = RuleSet(
+    profiles=(
+        key_mask(STAGE1),
+        SOURCE_IP | DEST_IP | DEST_PORT | PROTOCOL,
+        prefix(0, 16) | prefix(32, 24) | PROTOCOL,
+        prefix(32, 16),
+    ),
+    hash_masks=STAGE1_EIGHT.hash_masks,
+    varied=(DEST_IP,) * 4,
+    priority=(60, 40, 40, 10),
+    weights=(30, 30, 30, 10),
+)
+
+# STAGE-2 SETS
+STAGE2_EIGHT = RuleSet(
+    profiles=(
+        key_mask(STAGE2),
+        LABEL | slots(0, 7),
+        LABEL | slots(0, 5),
+        LABEL | slots(0, 3) | slots(8, 9),
+        LABEL | slots(0, 3),
+        LABEL | slots(0, 2),
+        LABEL | slots(0, 1),
+        LABEL | slots(0, 0),
+    ),
+    hash_masks=(
+        LABEL | slots(0, 3),
+        LABEL | slots(0, 1),
+        LABEL | slots(0, 1),
+        LABEL | slots(0, 0),
+    ),
+    varied=(slots(0, 3),) * 8,
+    priority=(60, 50, 40, 40, 30, 20, 20, 10),
+    weights=(24, 16, 12, 16, 14, 8, 6, 4),
+)
+
+# Exact keys, six selected bytes, four, and one that only way 3 can hold
+STAGE2_FOUR = RuleSet(
+    profiles=(
+        key_mask(STAGE2),
+        LABEL | slots(0, 5),
+        LABEL | slots(0, 3),
+        LABEL | slots(0, 0),
+    ),
+    hash_masks=STAGE2_EIGHT.hash_masks,
+    varied=(slots(0, 3),) * 4,
+    priority=(60, 40, 40, 10),
+    weights=(30, 30, 30, 10),
+)
+
+RULE_SETS = {
+    4: (STAGE1_FOUR, STAGE2_FOUR),
+    8: (STAGE1_EIGHT, STAGE2_EIGHT),
+}
 
 
 # CANDIDATE SLOTS
@@ -166,7 +206,7 @@ def _insert(index, choices, table, max_moves):
     return False
 
 
-# RULE SETS
+# RULE GENERATION
 def random_exact_rules(stage, count, rng):
     keys = []
     seen = set()
@@ -178,7 +218,7 @@ def random_exact_rules(stage, count, rng):
     return [Rule(key, 0, 0, 0) for key in keys]
 
 
-def mixed_rules(stage, count, rng, labels=None, group_sizes=(4, 12), shadow=0.1):
+def mixed_rules(stage, rule_set, count, rng, labels=None, group_sizes=(4, 12), shadow=0.1):
     """Rules in groups that share every field but one, as an ACL is written.
 
     Each group has one profile and one result. Its members differ in the
@@ -186,19 +226,19 @@ def mixed_rules(stage, count, rng, labels=None, group_sizes=(4, 12), shadow=0.1)
     the last three groups under another profile, so that the two overlap, and
     half of the shadows keep the priority of their parent.
     """
-    profiles = PROFILES[stage]
+    profiles = rule_set.profiles
     result_bits = 12 if stage == STAGE1 else 24
     rules = []
     seen = set()
     groups = []
     while len(rules) < count:
-        profile = rng.choices(range(len(profiles)), WEIGHTS[stage])[0]
+        profile = rng.choices(range(len(profiles)), rule_set.weights)[0]
         mask = profiles[profile]
-        varied = VARIED[stage][profile] & mask
+        varied = rule_set.varied[profile] & mask
         base = rng.getrandbits(KEY_BITS[stage]) & mask
         if labels is not None:
             base = (base & ~LABEL) | (rng.choice(labels) << 80)
-        priority = PRIORITY[stage][profile]
+        priority = rule_set.priority[profile]
         if rng.random() < 0.15:
             priority = rng.choice((0, 63, rng.randrange(64)))
         parent_index = None
@@ -239,12 +279,13 @@ def fill_study(stage, trials, seed, shared=False, max_moves=MAX_MOVES):
     return fills, first_failures
 
 
-def mixed_fill(stage, seed, max_moves=MAX_MOVES):
+def mixed_fill(stage, profile_count, seed, max_moves=MAX_MOVES):
+    rule_set = RULE_SETS[profile_count][stage]
     rng = random.Random(seed)
     labels = [rng.getrandbits(12) for _ in range(48)] if stage == STAGE2 else None
-    rules = [m.rule for m in mixed_rules(stage, WAYS * ENTRIES, rng, labels)]
+    rules = [m.rule for m in mixed_rules(stage, rule_set, WAYS * ENTRIES, rng, labels)]
     rng.shuffle(rules)
-    placed = place(stage, rules, PROFILES[stage], HASH_MASKS[stage], max_moves=max_moves)
+    placed = place(stage, rules, rule_set.profiles, rule_set.hash_masks, max_moves=max_moves)
     return len(rules) - len(placed.failures), placed
 
 
@@ -256,14 +297,17 @@ def report(out=sys.stdout, trials=20, shared_trials=1000):
         rows.append((stage + 1, "exact, one shared address", shared_trials, fills, firsts))
         fills, firsts = fill_study(stage, trials, seed)
         rows.append((stage + 1, "exact, own address per way", trials, fills, firsts))
-        fills = [mixed_fill(stage, seed * 1000 + trial)[0] for trial in range(trials)]
-        rows.append((stage + 1, "mixed profiles, per-way masks", trials, fills, None))
+        for profile_count in sorted(RULE_SETS, reverse=True):
+            fills = [mixed_fill(stage, profile_count, seed * 1000 + trial)[0] for trial in range(trials)]
+            name = "mixed, %d profiles, per-way masks" % profile_count
+            rows.append((stage + 1, name, trials, fills, None))
 
-    print("%-5s %-30s %6s %6s %6s %6s %14s" % ("stage", "rules", "trials", "min", "mean", "max", "first failure"), file=out)
+    heading = ("stage", "rules", "trials", "min", "mean", "max", "first failure")
+    print("%-5s %-34s %6s %6s %6s %6s %14s" % heading, file=out)
     for stage, name, count, fills, firsts in rows:
         first = "median %g" % statistics.median(firsts) if firsts else "-"
         print(
-            "%-5d %-30s %6d %6d %6.1f %6d %14s"
+            "%-5d %-34s %6d %6d %6.1f %6d %14s"
             % (stage, name, count, min(fills), statistics.mean(fills), max(fills), first),
             file=out,
         )

@@ -204,18 +204,22 @@ def test_counters_saturate_correct_and_restart():
 
 
 # REGISTER MAP
-def test_register_reset_values_and_masks():
-    model = acl.NarewAcl(8)
-    assert model.reg_read(acl.ID) == 0x41430108
+@pytest.mark.parametrize("profiles", (4, 8))
+def test_register_reset_values_and_masks(profiles):
+    model = acl.NarewAcl(profiles)
+    last = profiles - 1
+    assert model.reg_read(acl.ID) == 0x41430100 | profiles
     assert model.reg_read(acl.STATUS) == 1
     assert model.reg_read(acl.HMASK1 + 12) == 0xFF
     assert model.reg_read(acl.HMASK2 + 8) == 0x0FFFFFFF
     assert model.reg_read(acl.HMASK2 + 12) == 0
-    assert model.reg_read(acl.PMASK1 + 16 * 7 + 12) == 0xFF
-    assert model.reg_read(acl.PMASK1 + 16 * 8) == 0
-    assert model.reg_read(acl.PMASK2 + 16 * 7 + 8) == 0x0FFFFFFF
+    assert model.reg_read(acl.PMASK1 + 16 * last + 12) == 0xFF
+    assert model.reg_read(acl.PMASK1 + 16 * profiles) == 0
+    assert model.reg_read(acl.PMASK2 + 16 * last + 8) == 0x0FFFFFFF
+    assert model.reg_read(acl.PMASK2 + 16 * profiles + 8) == 0
 
-    for address in (0x001C, 0x0034, 0x005C, 0x0180, 0x0480, 0x0580, 0x0600, 0xFFFC, acl.PMASK1 + 16 * 8):
+    unmapped = (0x001C, 0x0034, 0x005C, 0x0180, 0x0480, 0x0580, 0x0600, 0xFFFC)
+    for address in unmapped + (acl.PMASK1 + 16 * profiles, acl.PMASK2 + 16 * profiles + 4):
         model.reg_write(address, 0xFFFFFFFF)
         assert model.reg_read(address) == 0
 
@@ -229,7 +233,7 @@ def test_register_reset_values_and_masks():
         acl.SEL + 120: 0x3FFFFFFF,
         acl.SEL + 124: 0xFFFFF,
         acl.CMD: 0,
-        acl.ID: 0x41430108,
+        acl.ID: 0x41430100 | profiles,
     }
     for address, value in expected.items():
         model.reg_write(address | 3, 0xFFFFFFFF)
@@ -241,22 +245,30 @@ def test_register_reset_values_and_masks():
 
 
 # PLACEMENT
+@pytest.mark.parametrize("profiles", sorted(placement.RULE_SETS))
 @pytest.mark.parametrize("stage", (acl.STAGE1, acl.STAGE2))
-def test_mixed_placement_fill(stage):
-    fill, placed = placement.mixed_fill(stage, 1000)
+def test_mixed_placement_fill(stage, profiles):
+    rule_set = placement.RULE_SETS[profiles][stage]
+    assert len(rule_set.profiles) == profiles
+    assert any(mask == acl.key_mask(stage) for mask in rule_set.profiles)
+    assert any(mask != acl.key_mask(stage) for mask in rule_set.profiles)
+    for mask in rule_set.profiles:
+        assert placement.allowed_ways(mask, rule_set.hash_masks)
+
+    fill, placed = placement.mixed_fill(stage, profiles, 1000)
     assert fill >= 973
 
     rng = random.Random(1000)
     labels = [rng.getrandbits(12) for _ in range(48)] if stage == acl.STAGE2 else None
-    rules = [m.rule for m in placement.mixed_rules(stage, 1024, rng, labels)]
+    rules = [m.rule for m in placement.mixed_rules(stage, rule_set, 1024, rng, labels)]
     rng.shuffle(rules)
     slots = set()
     for rule, slot in zip(rules, placed.slots):
         if slot is None:
             continue
         way, address = slot
-        hash_mask = placement.HASH_MASKS[stage][way]
-        assert not hash_mask & ~placement.PROFILES[stage][rule.profile]
+        hash_mask = rule_set.hash_masks[way]
+        assert not hash_mask & ~rule_set.profiles[rule.profile]
         assert address == acl.way_address(stage, way, rule.key, hash_mask)
         slots.add(slot)
     assert len(slots) == fill
@@ -264,7 +276,7 @@ def test_mixed_placement_fill(stage):
 
 # GENERATED CASE
 def replay_setup():
-    model = acl.NarewAcl(8)
+    model = acl.NarewAcl(gen_cases.PROFILE_COUNT)
     lines = read_memh("workload_setup.memh")
     assert lines[-1] >> 32 == 0xFFFF
     assert len(lines) <= gen_cases.WRITE_LIMIT + 1
@@ -284,7 +296,8 @@ def brute_force(model, stage, key):
             if not word or acl.word_parity(word):
                 continue
             rule = acl.unpack_rule(stage, word)
-            if rule.valid and rule.profile < 8 and not (key ^ rule.key) & model.profile_mask[stage][rule.profile]:
+            mask = model.profile_mask[stage][rule.profile] if rule.profile < model.profiles else None
+            if rule.valid and mask is not None and not (key ^ rule.key) & mask:
                 if best is None or rule.priority > best[2].priority:
                     best = (way, address, rule)
     return best
@@ -312,10 +325,10 @@ def test_generated_case_cross_check():
 
         # every rule that hits lies where the hash of the header points
         key1 = meta & ((1 << 104) - 1)
-        hits1 = [h for h in live[0] if h[2].valid and h[2].profile < 8
+        hits1 = [h for h in live[0] if h[2].valid and h[2].profile < model.profiles
                  and not (key1 ^ h[2].key) & model.profile_mask[0][h[2].profile]]
         assert sorted(hits1) == sorted(model.hits(acl.STAGE1, key1))
-        hits2 = [h for h in live[1] if h[2].valid and h[2].profile < 8
+        hits2 = [h for h in live[1] if h[2].valid and h[2].profile < model.profiles
                  and not (result.key2 ^ h[2].key) & model.profile_mask[1][h[2].profile]]
         assert sorted(hits2) == sorted(model.hits(acl.STAGE2, result.key2))
 
@@ -353,6 +366,45 @@ def test_generated_case_cross_check():
     assert len(expected_counts) > 100
     stage1_hits = sum(1 for line in headers if model.match(acl.STAGE1, line & ((1 << 104) - 1), False))
     assert 0.6 < stage1_hits / len(headers) < 0.8
+    for stage in (acl.STAGE1, acl.STAGE2):
+        assert out_of_range_reads(model, stage, headers) > 0
+
+
+def out_of_range_reads(model, stage, headers):
+    """Headers that read a rule whose index is at or above PROFILES and whose key
+    matches under the profile of the index's low bits."""
+    count = 0
+    for line in headers:
+        meta = line & ((1 << 256) - 1)
+        key = meta & ((1 << 104) - 1) if stage == acl.STAGE1 else model.resolve(meta)[4]
+        for _, _, word in model.read_ways(stage, key):
+            rule = acl.unpack_rule(stage, word)
+            if not rule.valid or rule.profile < model.profiles:
+                continue
+            if not (key ^ rule.key) & model.profile_mask[stage][rule.profile % model.profiles]:
+                count += 1
+                break
+    return count
+
+
+def test_generated_case_placement():
+    model, _ = replay_setup()
+    profiles = {0: 0, 1: 0}
+    for stage in (acl.STAGE1, acl.STAGE2):
+        for way in range(acl.WAYS):
+            hash_mask = model.hash_mask[stage][way]
+            for address, word in enumerate(model.tables[stage][way]):
+                rule = acl.unpack_rule(stage, word)
+                if not rule.valid or rule.profile >= model.profiles:
+                    continue
+                profile_mask = model.profile_mask[stage][rule.profile]
+                assert not hash_mask & ~profile_mask
+                assert address == acl.way_address(stage, way, rule.key, hash_mask)
+                profiles[stage] |= 1 << rule.profile
+        # every profile is in use, and exact and wildcard profiles are mixed
+        assert profiles[stage] == (1 << model.profiles) - 1
+        masks = model.profile_mask[stage]
+        assert acl.key_mask(stage) in masks and any(mask != acl.key_mask(stage) for mask in masks)
 
 
 def test_gen_cases_reproduces_committed_files(tmp_path):

@@ -2,7 +2,7 @@
 module narew_acl
   import acl_pkg::*;
 #(
-  parameter int PROFILES = 8
+  parameter int PROFILES = 4
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,

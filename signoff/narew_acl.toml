@@ -32,3 +32,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "acl_reg_core"
+text = ["default: begin"]
+reason = "reset and every transition load one of the seven codes of state_t, so the eighth code that the default arm recovers from can only be a power-up value, before any input acts"

@@ -522,6 +522,22 @@ package acl_tb_env_pkg;
           return;
         end
       end
+      if (!profiles_checked)
+        check_profiles();
+    endtask
+
+    // The profile set, the scoreboard and tests/cases are made for PROFILES, so any other count stops the run
+    bit profiles_checked = 0;
+
+    task check_profiles();
+      logic [31:0] id;
+      profiles_checked = 1;
+      reg_read(A_ID, id);
+      if (id != ID_VALUE) begin
+        fail($sformatf("ID reads %08h: PROFILES is %0d in the design but %0d in the testbench and tests/cases",
+                       id, id[7:0], PROFILES));
+        $finish;
+      end
     endtask
 
     // TABLE AND TRAFFIC GENERATION
@@ -700,10 +716,11 @@ package acl_tb_env_pkg;
       repeat (n) src_q.push_back(it);
     endtask
 
-    // Profiles and hash masks: wide hash masks on ways 0 to 2, a narrow one on way 3 for wildcard rules
+    // Profiles and hash masks: wide hash masks on ways 0 to 2, a narrow one on way 3 for wildcard rules.
+    // The first PROFILES entries are used; the first four alone still mix exact and wildcard rules.
     task program_profiles();
-      logic [103:0] p1 [8];
-      logic [91:0] p2 [8];
+      logic [103:0] p1 [12];
+      logic [91:0] p2 [12];
       logic [103:0] h1 [4];
       logic [91:0] h2 [4];
       p1[0] = '1;
@@ -714,6 +731,10 @@ package acl_tb_env_pkg;
       p1[5] = byte_mask1(0, 7) | byte_mask1(12, 12);
       p1[6] = byte_mask1(1, 3) | byte_mask1(12, 12);
       p1[7] = '1;
+      p1[8] = byte_mask1(0, 3) | byte_mask1(12, 12);
+      p1[9] = byte_mask1(4, 7) | byte_mask1(10, 12);
+      p1[10] = byte_mask1(8, 12);
+      p1[11] = ~byte_mask1(8, 9);
       p2[0] = '1;
       p2[1] = slot_mask2(1, 0, 3);
       p2[2] = slot_mask2(1, 0, -1);
@@ -722,6 +743,10 @@ package acl_tb_env_pkg;
       p2[5] = slot_mask2(1, 0, 5);
       p2[6] = slot_mask2(0, 0, 3);
       p2[7] = '1;
+      p2[8] = slot_mask2(1, 0, 7);
+      p2[9] = slot_mask2(0, 0, 5);
+      p2[10] = slot_mask2(1, 0, 1);
+      p2[11] = slot_mask2(0, 0, 9);
       h1[0] = '1;
       h1[1] = p1[1];
       h1[2] = byte_mask1(4, 7) | byte_mask1(12, 12);
@@ -730,7 +755,7 @@ package acl_tb_env_pkg;
       h2[1] = slot_mask2(1, 0, 3);
       h2[2] = slot_mask2(1, 0, -1);
       h2[3] = slot_mask2(0, 0, 0);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < PROFILES; p++)
         for (int i = 0; i < 4; i++) begin
           if (mask_word(p1[p], i) != mask_word(sb.pmask1[0][p], i))
             reg_write(A_PMASK1 + 16'(16 * p + 4 * i), mask_word(p1[p], i));
@@ -776,16 +801,17 @@ package acl_tb_env_pkg;
         label_pool.push_back({4'($urandom_range(classes - 1)), 8'($urandom())});
     endtask
 
+    // Exact rules four times in ten, the wildcard profiles below PROFILES share the rest
     function int random_profile1();
       int pick;
       pick = $urandom_range(9);
-      return (pick < 4) ? 0 : (pick - 3);
+      return (pick < 4) ? 0 : 1 + (pick - 4) % (PROFILES - 1);
     endfunction
 
     function int random_profile2();
       int pick;
       pick = $urandom_range(9);
-      return (pick < 4) ? 0 : (pick - 3);
+      return (pick < 4) ? 0 : 1 + (pick - 4) % (PROFILES - 1);
     endfunction
 
     task add_random_rules(input int n1, input int n2);
@@ -1236,7 +1262,7 @@ package acl_tb_env_pkg;
       // Profile and hash-mask changes under traffic
       reg_write(A_PMASK2 + 16'(16 * 1 + 4), 32'h0000_FFFF);
       reg_write(A_HMASK2 + 16'(16 * 3), 32'h0000_0F0F);
-      reg_write(A_PMASK1 + 16'(16 * 4 + 8), 32'h0000_FF00);
+      reg_write(A_PMASK1 + 16'(16 * (PROFILES - 1) + 8), 32'h0000_FF00);
       core_cycles(600);
       reg_check(A_PMASK2 + 16'(16 * 1 + 4));
       reg_check(A_HMASK2 + 16'(16 * 3));
@@ -1635,6 +1661,18 @@ package acl_tb_env_pkg;
         check_irq("corrected counter word written back");
       end
 
+      // Every position of the code word flipped alone, each in its own counter, is corrected on read.
+      // The register port runs fast here, because the sweep is all register traffic.
+      set_reg_period(reg_setup);
+      for (int position = 0; position < 64; position++) begin
+        raw = secded_encode(counts(25'(position * 160_001), 32'(position) * 32'h0204_0811)) ^ (64'd1 << position);
+        counter_raw(0, 8'(position), raw);
+        counter_check(0, 8'(position));
+      end
+      set_reg_period(reg_nominal);
+      check_irq("single errors in every position");
+      reg_write(A_IRQ_STAT, 32'hC);
+
       // Double errors restart the count
       raw = secded_encode(counts(25'd77, 32'd7700)) ^ 64'h0000_0100_0000_0008;
       counter_raw(0, 8'h44, raw);
@@ -1860,6 +1898,36 @@ package acl_tb_env_pkg;
         fail($sformatf("DR-10: read-and-clear returned %0d packets %0d bytes in all for %0d hits of 777 bytes",
                        returned_pkt, returned_byte, sent));
 
+      // Read-and-clear and read four cycles after a hit on the same counter, with a hit on another counter
+      // of the same bank, or at the same address of another bank, two cycles before the command. The
+      // command takes the free issue cycle of each group of three.
+      returned_pkt = '0;
+      returned_byte = '0;
+      counter_cmd(OP_CNT_CLEAR, b0, a0, result);
+      src_mode = SRC_QUEUE;
+      for (int i = 0; i < 600; i++) begin
+        push_header(h0, 14'd555);
+        push_header((i % 2) ? h1 : h2, 14'd99);
+        push_idle(1);
+      end
+      for (int i = 0; i < 6; i++) begin
+        counter_cmd((i % 3 == 2) ? OP_CNT_READ : OP_CNT_CLEAR, b0, a0, result);
+        if (i % 3 != 2) begin
+          returned_pkt += result[24:0];
+          returned_byte += result[56:25];
+        end
+      end
+      if (src_q.size() == 0)
+        fail("bench: traffic for the read-and-clear after a neighbour's hit ran out before the commands");
+      wait_queue_empty();
+      drain();
+      counter_cmd(OP_CNT_CLEAR, b0, a0, result);
+      returned_pkt += result[24:0];
+      returned_byte += result[56:25];
+      if (int'(returned_pkt) != 600 || returned_byte != 32'(600 * 555))
+        fail($sformatf("read-and-clear between neighbours' hits returned %0d packets %0d bytes in all for 600 hits of 555 bytes",
+                       returned_pkt, returned_byte));
+
       // Saturation of each count alone and of both, from raw writes
       counter_raw(b0, a0, secded_encode(counts(PKT_MAX - 25'd2, 32'd1000)));
       send_and_wait(h0, 14'd100);
@@ -1885,6 +1953,37 @@ package acl_tb_env_pkg;
       if (result != counts(PKT_MAX, BYTE_MAX))
         fail($sformatf("counts %0d/%0d after hits on a nearly full counter, expected both saturated", result[24:0],
                        result[56:25]));
+
+      // Carries across the full width of both counts, and saturation, on every source of the count that a
+      // hit increments: the word read (hits 10 cycles apart), the result of the hit two cycles ahead, and
+      // the one four cycles ahead, alone or with a hit on another counter of the same bank or at the same
+      // address of another bank between them
+      for (int start = 0; start < 2; start++)
+        for (int path = 0; path < 5; path++) begin
+          if (start == 0)
+            counter_raw(b0, a0, secded_encode(counts(25'h0FF_FFFE, 32'h8000_0000 - 32'd2000)));
+          else
+            counter_raw(b0, a0, secded_encode(counts(PKT_MAX - 25'd1, BYTE_MAX - 32'd1500)));
+          src_mode = SRC_QUEUE;
+          push_header(h0, 14'd1000);
+          case (path)
+            0: push_idle(4);
+            1: ;
+            2: push_idle(1);
+            3: push_header(h1, 14'd1000);
+            default: push_header(h2, 14'd1000);
+          endcase
+          push_header(h0, 14'd1000);
+          wait_queue_empty();
+          drain();
+          counter_cmd(OP_CNT_READ, b0, a0, result);
+          if (start == 0 && result != counts(25'h100_0000, 32'h8000_0000))
+            fail($sformatf("counts %06h/%08h after two hits across the carry boundary (path %0d), expected 1000000/80000000",
+                           result[24:0], result[56:25], path));
+          if (start == 1 && result != counts(PKT_MAX, BYTE_MAX))
+            fail($sformatf("counts %06h/%08h after two hits into saturation (path %0d), expected both saturated",
+                           result[24:0], result[56:25], path));
+        end
 
       // Read without clear back to back under hits
       src_mode = SRC_REPEAT;
@@ -1982,13 +2081,14 @@ package acl_tb_env_pkg;
           fail("bench: no free slots for a set of equal-priority rules");
       end
 
-      // Profile indexes at and above PROFILES never hit, even with the key equal
-      for (int i = 0; i < 4; i++) begin
+      // Profile indexes at and above PROFILES never hit, even with the key equal. The indexes spread
+      // from PROFILES to 15, so a decode of the low index bits alone would make one of them hit.
+      for (int i = 0; i < 8; i++) begin
         m = random_meta();
         k1 = m[103:0];
-        put_rule1(i, k1, PROFILES + (i % 2) * (15 - PROFILES), 63, 12'hEEE, 0);
+        put_rule1(i % 4, k1, PROFILES + (i * 5) % (16 - PROFILES), 63, 12'hEEE, 0);
         k2 = sb.key2_of(m);
-        put_rule2(3 - i, k2, PROFILES + ((i + 1) % 2) * (15 - PROFILES), 63, 24'h7E_EEEE, 0);
+        put_rule2(3 - i % 4, k2, PROFILES + (i * 5 + 2) % (16 - PROFILES), 63, 24'h7E_EEEE, 0);
         push_header(m, random_len());
       end
       set_reg_period(reg_nominal);
@@ -2046,6 +2146,7 @@ package acl_tb_env_pkg;
 
       // Reset values; the first read waits for initialization
       reg_check(A_STATUS, "first access after reset");
+      check_profiles();
       foreach (map_list[i])
         reg_check(map_list[i], "reset value");
       if (vif.reg_irq)

@@ -3,7 +3,7 @@
 package acl_tb_pkg;
 
   // SIZES
-  localparam int PROFILES = 8;
+  localparam int PROFILES = 4;                 // the RTL's default; ID[7:0] must report it
   localparam int KEY1_W = 104;
   localparam int KEY2_W = 92;
   localparam int LATENCY = 12;
