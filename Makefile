@@ -1,0 +1,123 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# FLOW SETTINGS
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := build/flow
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_OUT  := $(ORFS_WORK)/results/asap7/narew_acl/base
+NAREW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+OPENROAD  := openroad -exit -no_splash -threads $(NUM_CORES)
+
+# The platform's list is replaced, not extended, from the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+export NUM_CORES FLOW_HOME NAREW_RTL
+
+LIBRARY_SCRIPTS := flow/settings.tcl flow/common.tcl
+FUNC_SDC        := constraints/narew_acl_func.sdc
+
+.PHONY: synth floorplan pdn scan place flow-ci flow-checks floorplan-check congestion FORCE
+
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/place.odb
+flow-ci: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sha256 of its inputs changes, so that make's
+# date test follows content. Arguments: files, then any settings that are not files.
+define stamp
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Runs one openroad stage with its log; the log's tail is shown on failure.
+define run_stage
+	@echo "openroad $(1) -> $(BUILD)/$(basename $(notdir $(1))).log"
+	@$(OPENROAD) $(1) > $(BUILD)/$(basename $(notdir $(1))).log 2>&1 || \
+	    { tail -n 40 $(BUILD)/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# SYNTHESIS
+# The constraints are read in synthesis but change nothing in the netlist, since the
+# clock period for ABC is set in config.mk.
+$(BUILD)/synth.stamp: $(NAREW_RTL) flow/config.mk FORCE
+	@test -n "$(NAREW_RTL)" || { echo "no RTL: rtl/*.sv is empty"; exit 1; }
+	$(call stamp,$(NAREW_RTL) flow/config.mk,$(DONT_USE_CELLS))
+
+# ORFS judges by date, so its work area is cleared to make every run start from the RTL.
+$(BUILD)/synth.odb: $(BUILD)/synth.stamp
+	rm -rf $(ORFS_WORK)
+	@echo "yosys -> $(BUILD)/synth.log"
+	@$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	    synth > $(BUILD)/synth.log 2>&1 || { tail -n 40 $(BUILD)/synth.log; exit 1; }
+	cp $(ORFS_OUT)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_OUT)/1_synth.odb $@
+
+# FLOORPLAN
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.odb flow/floorplan.tcl $(LIBRARY_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(LIBRARY_SCRIPTS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run_stage,flow/floorplan.tcl)
+
+# POWER GRID
+$(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb flow/pdn.tcl $(LIBRARY_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(LIBRARY_SCRIPTS))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run_stage,flow/pdn.tcl)
+
+# SCAN FLOPS
+$(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan.tcl $(LIBRARY_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/scan.tcl $(LIBRARY_SCRIPTS))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run_stage,flow/scan.tcl)
+
+# PLACEMENT
+$(BUILD)/place.stamp: $(BUILD)/scan.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call run_stage,flow/place.tcl)
+
+# CHECKS
+flow-checks: $(BUILD)/place.odb
+	@for mode in func shift; do \
+	    echo "scripts/check_flow.tcl $$mode -> $(BUILD)/check_flow_$$mode.log"; \
+	    CHECK_MODE=$$mode $(OPENROAD) scripts/check_flow.tcl > $(BUILD)/check_flow_$$mode.log 2>&1 || \
+	        { grep -E '^FAIL|Error' $(BUILD)/check_flow_$$mode.log; exit 1; }; \
+	    tail -n 1 $(BUILD)/check_flow_$$mode.log; \
+	done
+
+floorplan-check: $(BUILD)/place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/place.odb flow/settings.tcl flow/config.mk
+
+# Global route of the placed design, for its congestion figures only.
+congestion: $(BUILD)/place.odb
+	$(call run_stage,flow/congestion.tcl)
+	@grep -A 20 'Final congestion report' $(BUILD)/congestion.log || true
+
+# VERIFICATION
+.PHONY: ci reset-sim picture
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+ci:
+	scripts/ci.sh
+
+reset-sim:
+	tests/sim/run_reset_4state.sh
+
+# LAYOUT PICTURE
+# Regenerates the README's picture from the placed database.
+picture: $(BUILD)/place.odb
+	PICTURE_ODB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place.boxes $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.boxes doc/images/narew_acl_place.png 720

@@ -1,0 +1,174 @@
+source [file dirname [info script]]/settings.tcl
+
+# RUN
+set build_dir build/flow
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+
+# LIBRARIES
+# Liberty files of one corner (SS or FF) for every flavour in use, macros included.
+proc corner_libraries {corner} {
+    global platform_dir vt_flavors macro_masters
+    set files {}
+    foreach vt $vt_flavors {
+        set lib $platform_dir/lib/NLDM
+        lappend files $lib/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $lib/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+            $lib/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $lib/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+            $lib/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        lappend files $platform_dir/lib/NLDM/$macro.lib
+    }
+    return $files
+}
+
+proc read_corner_libraries {corner} {
+    suppress_message STA 1212
+    foreach file [corner_libraries $corner] {
+        read_liberty $file
+    }
+}
+
+proc read_physical_libraries {} {
+    global platform_dir vt_flavors macro_masters
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavors {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+}
+
+# STAGES
+# Loads a stage's database with both corners' libraries, the functional constraints as
+# signoff reads them at the slow corner, and the platform's RC.
+proc load_stage {odb} {
+    global platform_dir
+    define_corners SS FF
+    suppress_message STA 1212
+    foreach corner {SS FF} {
+        foreach file [corner_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+    read_db $odb
+    set ::env(SIGNOFF_ROLE) slow
+    read_sdc constraints/narew_acl_func.sdc
+    source $platform_dir/setRC.tcl
+}
+
+# Supply pins of every cell, new ones too, on VDD and VSS.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc write_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# NETLIST TRACING
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [regexp {^(DFF[HL]QN|SDF[HL])x} [[$inst getMaster] getName]]
+}
+
+# {port NAME} or {pin ITERM} for the driver of a net, or {} when it has none. Clock nets
+# have thousands of pins, so each net is searched once.
+proc net_driver {net} {
+    global net_drivers
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[info exists net_drivers($net)]} {
+        return $net_drivers($net)
+    }
+    set found {}
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} {
+            set found [list port [$term getName]]
+        }
+    }
+    if {![llength $found]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set found [list pin $iterm]
+                break
+            }
+        }
+    }
+    set net_drivers($net) $found
+    return $found
+}
+
+# The port that clocks a register, through buffers, inverters and clock gates.
+proc clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    while 1 {
+        lassign [net_driver [$iterm getNet]] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind eq ""} {
+            return ""
+        }
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            set iterm [$gate findITerm CLK]
+        } elseif {[is_repeater $gate]} {
+            set iterm [$gate findITerm A]
+        } else {
+            return "logic:[$gate getName]"
+        }
+    }
+}
+
+# What drives a flop's D input through buffers and inverters: {port NAME}, {flop INST} or {logic}.
+proc data_source {inst} {
+    set iterm [$inst findITerm D]
+    while 1 {
+        lassign [net_driver [$iterm getNet]] kind driver
+        if {$kind eq "port"} {
+            return [list port $driver]
+        }
+        if {$kind eq ""} {
+            return {logic}
+        }
+        set gate [$driver getInst]
+        if {[is_flop $gate]} {
+            return [list flop $gate]
+        }
+        if {![is_repeater $gate]} {
+            return {logic}
+        }
+        set iterm [$gate findITerm A]
+    }
+}
+
+# Synchronizer stages found by structure: the first stage samples a flop of another clock,
+# or an asynchronous port, straight on its D pin, and the second stage, of the same clock,
+# samples the first stage the same way.
+proc synchronizer_flops {block asynchronous_ports} {
+    global net_drivers
+    array unset net_drivers
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        lassign [data_source $inst] kind first
+        if {$kind ne "flop" || [clock_root $first] ne [clock_root $inst]} continue
+        lassign [data_source $first] kind source
+        if {($kind eq "port" && $source in $asynchronous_ports)
+            || ($kind eq "flop" && [clock_root $source] ne [clock_root $first])} {
+            lappend found $first $inst
+        }
+    }
+    return [lsort -unique $found]
+}

@@ -1,0 +1,56 @@
+# LIBRARIES
+set vt_flavors {L R SL}                        ;# the first gives flops, ties and clock buffers
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# FLOORPLAN
+set target_utilization 0.50
+set aspect_ratio 1.5                           ;# die width over height
+set die_margin 2.16                            ;# whole rows, sites and M4 tracks
+set macro_halo 2.0                             ;# no rows within this distance of a macro
+set pin_channel 15.0                           ;# between the pin edges of two facing macros
+set back_gap 0.0                               ;# between the backs of two macros
+set tap_distance 25
+
+# PINS
+set pin_layers {north M5 south M5 west M4}
+set pin_length 0.192
+set pin_edge_clearance 2.0                     ;# from a corner or a macro edge
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# M7 RESERVATION
+# Tracks are counted from the die's origin at the platform's M7 offset and pitch.
+set m7_offset 0.016
+set m7_pitch 0.064
+set m7_reserved_period 3                       ;# every third track
+set m7_reserved_phase 0                        ;# track 0, 3, 6 and so on
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.0 offset 2.0}
+set m7_strap {width 0.032 pitch 2.688}         ;# one track each for VDD and VSS, on free tracks
+set m8_strap {width 1.6 spacing 2.0 pitch 21.6 offset 2.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 21.6 offset 2.0}
+set cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# PLACEMENT
+set place_density 0.60
+set place_padding 1                            ;# sites on each side of a cell in global placement
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+set repair_margin 15                           ;# percent of the slew and capacitance limits
+set port_buffer BUFx4_ASAP7_75t_L
+
+# SCAN
+set asynchronous_ports {core_rst_n reg_rst_n}
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}      ;# plain flop and its scan flop, same drive and flavour
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
