@@ -107,15 +107,16 @@ and moderate where it fails only in a corner case or costs size or margin.
      - The placed count is projected with those allowances, the cost of a
        profile is measured at 4 and 12, and the first full run checks the
        projection before RTL freeze.
-     - open (cell counts of synthesis, placement and the first full run in the
-       run records)
+     - run records r01 to r03 (syntheses at 4, 8 and 12, placements at 8
+       and 4, PROFILES set to 4); open for the check at the first full run
    * - DR-12
      - The north row with the counter banks as a 2 x 2 block beside it fit the
        width only with 2 um halos, not with the default 10 um.
      - moderate
      - The counter banks form a south row of two facing pairs. Halos and
        channels are fixed before RTL freeze.
-     - sign-off check macros, open for the floorplan check in CI
+     - floorplan check in CI (``make floorplan-check``), placement run r03;
+       sign-off check macros open until the first full run
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -123,8 +124,8 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - Double spacing on M6 only, default width on free M7 tracks, and no
        power via on the trunks' track groups.
-     - sign-off check routing, open for the M7 reservation check and the clock
-       layer report
+     - M7 reservation in the floorplan check on the placed grid (r03); open
+       for the routed design, the clock tree and the clock layer report
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and

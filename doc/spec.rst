@@ -628,7 +628,7 @@ Size
 ----
 
 The block is planned at about 50,000 placed instances, taps, fill and decap
-excluded, and 12 macros. ``PROFILES`` starts at 8 within the accepted range
+excluded, and 12 macros. ``PROFILES`` started at 8 within the accepted range
 of 4 to 12 and sets the size most (see Compare, priority and defaults). We set
 it by projection rather than by the first placement alone, because the first
 placement leaves out instances that come later (DR-11).
@@ -652,15 +652,21 @@ total                       9,500      19% of the target
 ==========================  =========  ==========================================
 
 ======================================  ==============================================
-Figure                                  Value
+Figure                                  Value (run record)
 ======================================  ==============================================
-cells at first synthesis, PROFILES 8    measured at synthesis, see the run records
-cells at PROFILES 4 and 12              measured at synthesis, see the run records
-cost of one profile                     measured at synthesis, see the run records
-placed instances, PROFILES 8            to be measured at the first placement
-projected final instances               to be computed from the figures above
-chosen PROFILES                         8 until the projection is made
+cells at synthesis, PROFILES 4, 8, 12   40,070, 44,734 and 50,550 (r01)
+cost of one profile                     1,310 cells at synthesis (r01)
+placed cells, PROFILES 8                53,725 (r02)
+projected final instances, PROFILES 8   63,225 (r01)
+placed cells, PROFILES 4                45,998 (r03)
+projected final instances, PROFILES 4   55,498 (r01)
+chosen PROFILES                         4, the accepted setting nearest 50,000
 ======================================  ==============================================
+
+Even at 4 the projection lies about 5,500 above the target, because the slew
+repair at placement adds about a fifth to the synthesized count. The first
+full run checks the allowances, and ``PROFILES`` is corrected once if the
+routed count is off.
 
 Verification
 ------------
@@ -727,6 +733,16 @@ Besides the testbench:
   whose testbench passes), equivalence, crossings, timing in both modes at
   both corners, layout, power grid and static drop.
 
+On commit 0c593bb the mutants check caught 29 of the 30 drawn mutants and 20
+of the 20 in control logic, and coverage reached 100% of lines and branches
+with one exclusion (the unused state code of the register core). One mutant
+survives: it raises the acknowledge of a rule command one or two core cycles
+early. No port outcome that the interface note states can see this, because
+the next access and every header accepted after the acknowledge still come
+after the table write. This rests on reading the RTL, not on a proof, and it
+stays listed here as a weakness of the testbench, which does not bound the
+acknowledge time.
+
 Estimates
 ---------
 
@@ -743,5 +759,6 @@ with the 10% derate. The figures that rest on it are estimates:
   computed with it.
 
 The stage budgets under Timing budgets are read from the kit's Liberty tables
-and are estimates until synthesis and placement measure the paths. No figure
-in this document has been measured yet.
+and are estimates until the routed design measures the paths. The figures of the
+Size section and the verification figures above were measured in the runs
+they name; the rest of this document is not a measurement.

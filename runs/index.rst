@@ -1,0 +1,70 @@
+Narew-ACL runs
+==============
+
+Each row is one run of the flow that decided something. Timing is at SS
+(0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
+clocks, and hold at FF with fresh derates, until a clock tree exists. Cells
+exclude taps, fill and macros. Area is standard-cell area. A dash marks a
+figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - PROFILES
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_size_projection`
+     - 9a67e99
+     - 4, 8, 12
+     - synthesis
+     - 40,070 / 44,734 / 50,550
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,185 / 5,849 / 6,610
+   * - :doc:`r02_place_profiles8`
+     - 1222da5
+     - 8
+     - placement
+     - 52,860
+     - -28.3
+     - -313.7
+     - -13.5
+     - \-
+     - \-
+     - 7,663
+   * - :doc:`r02_place_profiles8`
+     - 9a67e99
+     - 8
+     - placement
+     - 53,725
+     - -24.0
+     - -162.6
+     - -14.0
+     - \-
+     - \-
+     - 7,749
+   * - :doc:`r03_place_profiles4`
+     - bc707f6
+     - 4
+     - global route
+     - 45,998
+     - +3.4
+     - 0
+     - -20.4
+     - 0
+     - \-
+     - 6,729
+
+The record :doc:`r04_own_checks` shows each of the project's own checks
+failing once on a bad input.
