@@ -37,6 +37,11 @@ package acl_tb_env_pkg;
     longint last_accept_edge = 0;
     longint last_full_edge = -100;
     int forced_skips = 0;
+    header_t after_skip_hdr = '0;  // sent once, in the issue cycle after the next forced skip
+    bit after_skip_armed = 0;
+    longint after_skip_edge = 0;
+    longint after_skip_accept = 0;
+    logic [7:0] after_skip_tag = '0;
 
     item_t cur_item = '0;
     bit have_item = 0;
@@ -209,6 +214,8 @@ package acl_tb_env_pkg;
         accepted_now = 1;
         have_item = 0;
         last_accept_edge = e;
+        if (after_skip_edge > 0 && after_skip_accept == 0 && cur_item.hdr.tag == after_skip_tag)
+          after_skip_accept = e;
       end else if (vif.hdr_valid && ready && !checks_on) begin
         have_item = 0;
       end
@@ -222,6 +229,14 @@ package acl_tb_env_pkg;
           if (sb.skip_credit > 0 && e <= sb.skip_until) begin
             sb.skip_credit--;
             forced_skips++;
+            if (after_skip_armed) begin
+              after_skip_armed = 0;
+              after_skip_edge = e;
+              cur_item.hdr = after_skip_hdr;
+              cur_item.hdr.tag = next_tag;
+              after_skip_tag = next_tag;
+              next_tag++;
+            end
             // DR-9: the request needs up to 2.5 reg_clk cycles to reach the core; the skip then follows
             // 16 issue cycles of waiting, and 18 cycles cover the hand-over inside the core.
             if (real'(e - sb.cmd_t0) > 2.5 * reg_period / core_period + 32.0 + 18.0)
@@ -1386,6 +1401,50 @@ package acl_tb_env_pkg;
       end
       reg_check(A_HMASK1 + 16'h0004, "after the reset sweep");
 
+      // R2-2: core_rst_n after the core has raised done for a read and before reg_clk has sampled it.
+      // reg_clk runs at 40.3 ns here, so done rises well before the sampling edge. The edge is found from an
+      // undisturbed read at the same phase: reg_ack was seen 2.5 reg_clk periods after it. The read must
+      // return the value from before the reset, and be acknowledged before initialization ends (not again after it).
+      set_reg_period(40.3);
+      reg_cycles(2);
+      for (int k = 0; k < 6; k++) begin
+        longint latency;
+        real sample;
+        marker = 32'hA500_0000 | 32'(k * 32'h0001_0307);
+        reg_write(A_HMASK1 + 16'h0004, marker);
+        @(negedge vif.reg_clk);
+        reg_access(1'b0, A_HMASK1 + 16'h0004, '0, got, done, 1);
+        if (!done || got != marker)
+          fail($sformatf("R2-2: reference read of HMASK1 returned %08h, expected %08h", got, marker));
+        latency = sb.last_t1 - sb.last_t0;
+        sample = real'(latency) * core_period - 2.5 * reg_period;
+        offset = sample - 4.0 - 2.0 * real'(k);
+        @(negedge vif.reg_clk);
+        fork
+          reg_access(1'b0, A_HMASK1 + 16'h0004, '0, got, done, 1);
+          begin
+            #(offset);
+            vif.core_rst_n = 1'b0;
+            core_cycles(6);
+            #(core_period * 0.4);
+            vif.core_rst_n = 1'b1;
+            rel_edge = vif.edge_count;
+          end
+        join
+        if (!done)
+          fail($sformatf("R2-2: read with core_rst_n %0.1f ns before reg_clk sampled done never completed", sample - offset));
+        else if (got != marker)
+          fail($sformatf("R2-2: read with core_rst_n %0.1f ns before reg_clk sampled done returned %08h, expected %08h",
+                         sample - offset, got, marker));
+        if (done && sb.last_t1 >= rel_edge + INIT_CYCLES)
+          fail($sformatf("R2-2: read with core_rst_n %0.1f ns before reg_clk sampled done was acknowledged after initialization",
+                         sample - offset));
+        variants++;
+        wait_init();
+      end
+      set_reg_period(reg_nominal);
+      reg_cycles(2);
+
       // First reg_clk cycle after the reset ends: STATUS read waits for initialization
       vif.core_rst_n = 1'b0;
       reg_cycles(1);
@@ -1478,6 +1537,10 @@ package acl_tb_env_pkg;
       reg_write(A_DEFACTION + 16'h0008, 32'h0080_1234);
       check_irq("before reg_rst_n");
 
+      // Counts at address 0 of every bank, where a command whose address was lost would land
+      for (int b = 0; b < 4; b++)
+        counter_raw(b, 8'h00, secded_encode(counts(25'(1000 + b), 32'(70000 + b))));
+
       // Full-rate traffic, so a counter command waits 16 issue cycles for its slot and is still
       // running in the core when the reset ends and the next request arrives.
       src_mode = SRC_RANDOM;
@@ -1554,9 +1617,109 @@ package acl_tb_env_pkg;
         counter_check(bank, addr);
       end
       set_reg_period(reg_nominal);
+
+      // R2-1: read and clear cut by reg_rst_n while the core may still be performing it, traffic at full rate.
+      // The target must be cleared once or not at all, and every other counter must keep its own counts.
+      for (int k = 0; k < 12; k++) begin
+        bank = -1;
+        for (int j = 0; j < rules2.size() && bank < 0; j++) begin
+          int status;
+          logic [56:0] d;
+          d = secded_decode(sb.counter[rules2[(k + j) % rules2.size()].way][rules2[(k + j) % rules2.size()].addr], status);
+          if (d[24:0] != 0 && status == 0) begin
+            bank = int'(rules2[(k + j) % rules2.size()].way);
+            addr = rules2[(k + j) % rules2.size()].addr;
+          end
+        end
+        if (bank < 0) begin
+          fail("bench: no counter with hits for read and clear under reg_rst_n");
+          break;
+        end
+        src_mode = SRC_RANDOM;
+        idle_percent = 0;
+        vrd_mode = VRD_HIGH;
+        core_cycles(100);
+        offset = 4.0 + 8.5 * real'(k);
+        done_cmd = 0;
+        done_pkt = 0;
+        done_byte = 0;
+        fork
+          begin
+            reg_access(1'b1, A_CMD, cmd_word(OP_CNT_CLEAR, 1'b0, 2'(bank), addr), got, done_cmd);
+            if (done_cmd)
+              reg_access(1'b0, A_CNT_PKT, '0, pkt, done_pkt);
+            if (done_pkt)
+              reg_access(1'b0, A_CNT_BYTE, '0, bytes, done_byte);
+          end
+          begin
+            @(negedge vif.reg_clk);
+            #(offset);
+            vif.reg_rst_n = 1'b0;
+            reg_cycles((k % 2 == 1) ? 5 : 4);
+            @(negedge vif.reg_clk);
+            vif.reg_rst_n = 1'b1;
+            reg_access(1'b0, A_ID, '0, got, done, 1);
+            if (!done || got != ID_VALUE)
+              fail($sformatf("R2-1: ID read after reg_rst_n during read and clear returned %08h", got));
+          end
+        join
+        if (done_cmd && !done_byte) begin
+          reg_read(A_CNT_PKT, pkt);
+          reg_read(A_CNT_BYTE, bytes);
+          done_byte = 1;
+        end
+        if (done_cmd) begin
+          counter_resolve(1, pkt[24:0], bytes, result);
+          drain();
+        end else begin
+          settle_cut_clear(k);
+        end
+        check_counters(16, 0);
+      end
+      rule_check(0, 0, 8'h00);
+      rule_check(1, 0, 8'h00);
+      note($sformatf("R2-1: %0d of 12 read-and-clear commands cut by reg_rst_n", cut_clears));
+
       reg_check(A_DEFACTION + 16'h0008, "configuration across reg_rst_n");
       drain();
       check_counters(16, 2);
+    endtask
+
+    // After a read and clear cut by reg_rst_n and a drain, the final count alone (not performed) or the final count
+    // plus the counts the core left in CNT_PKT and CNT_BYTE (performed once) must equal every hit of the counter.
+    int cut_clears = 0;
+    task settle_cut_clear(input int trial);
+      logic [31:0] pkt;
+      logic [31:0] bytes;
+      logic [31:0] final_pkt;
+      logic [31:0] final_bytes;
+      logic [56:0] hits;
+      int status;
+      int b;
+      int a;
+      cut_clears++;
+      core_cycles(200);
+      drain();
+      b = int'(sb.clear_bank);
+      a = int'(sb.clear_addr);
+      hits = secded_decode(sb.counter[b][a], status);
+      reg_read(A_CNT_PKT, pkt);
+      reg_read(A_CNT_BYTE, bytes);
+
+      // Plain counter read kept out of the model, which holds every hit and no clear
+      sb.model_hold = 1;
+      reg_write(A_CMD, cmd_word(OP_CNT_READ, 1'b0, 2'(b), 8'(a)));
+      sb.model_hold = 0;
+      reg_read(A_CNT_PKT, final_pkt);
+      reg_read(A_CNT_BYTE, final_bytes);
+      if (!(final_pkt[24:0] == hits[24:0] && final_bytes == hits[56:25]) &&
+          !(final_pkt[24:0] + pkt[24:0] == hits[24:0] && final_bytes + bytes == hits[56:25] && pkt[24:0] != 0))
+        fail($sformatf("R2-1: read and clear of bank %0d address %02h cut by reg_rst_n (trial %0d): final %0d/%0d, held %0d/%0d, hits %0d/%0d",
+                       b, a, trial, final_pkt[24:0], final_bytes, pkt[24:0], bytes, hits[24:0], hits[56:25]));
+      sb.counter[b][a] = secded_encode({final_bytes, final_pkt[24:0]});
+      sb.cnt_pkt_m = final_pkt[24:0];
+      sb.cnt_byte_m = final_bytes;
+      sb.cnt_known = 1;
     endtask
 
     // RUN: errors
@@ -1714,6 +1877,53 @@ package acl_tb_env_pkg;
       counter_cmd(OP_CNT_READ, cnt_bank, cnt_addr, result);
       if (result[24:0] == 25'd0 || result[24:0] >= 25'd1000)
         fail("hits after a double-error raw write did not count from zero");
+      reg_write(A_IRQ_STAT, 32'hF);
+
+      // R2-3: raw write of zero counts with one packet-count bit flipped, then a single hit on the same counter
+      // in the issue cycle after its slot, which takes the decoded counts through the bypass. Filler headers
+      // that count nothing keep the rate full before and after it, so the slot is the forced skip.
+      reg_write(A_IRQ_EN, 32'hC);
+      foreach (R2_3_POSITIONS[i]) begin
+        logic [31:0] got;
+        logic [31:0] bytes;
+        logic [13:0] len;
+        result_t filler;
+        do begin
+          ms = random_meta();
+          filler = sb.lookup(ms, 0);
+        end while (filler.s2_hit);
+        len = 14'(200 + 37 * i);
+        reg_write(A_IRQ_STAT, 32'hC);
+        repeat_hdr = header_for(ms, 14'd77);
+        after_skip_hdr = header_for(m1, len);
+        after_skip_armed = 1;
+        after_skip_edge = 0;
+        after_skip_accept = 0;
+        src_mode = SRC_REPEAT;
+        core_cycles(40);
+        counter_raw(cnt_bank, cnt_addr, 64'd1 << R2_3_POSITIONS[i]);
+        core_cycles(30);
+        drain();
+        if (after_skip_armed) begin
+          after_skip_armed = 0;
+          fail("R2-3: no issue cycle skipped for the raw counter write");
+        end else if (after_skip_accept != after_skip_edge + 2) begin
+          fail($sformatf("R2-3: hit accepted %0d cycles after the raw write's slot, expected 2", after_skip_accept - after_skip_edge));
+        end
+        check_irq($sformatf("R2-3: raw zero counts with bit %0d flipped, hit two cycles later", R2_3_POSITIONS[i]));
+        reg_read(A_IRQ_STAT, got);
+        if (!got[IRQ_CORR] || got[IRQ_DOUBLE])
+          fail($sformatf("R2-3: IRQ_STAT %08h after raw zero counts with bit %0d flipped", got, R2_3_POSITIONS[i]));
+        reg_read(A_CNT_LOG, got);
+        if (got != {22'd0, 2'(cnt_bank), cnt_addr})
+          fail($sformatf("R2-3: CNT_LOG %08h after raw zero counts with bit %0d flipped", got, R2_3_POSITIONS[i]));
+        counter_cmd(OP_CNT_READ, cnt_bank, cnt_addr, result);
+        reg_read(A_CNT_PKT, got);
+        reg_read(A_CNT_BYTE, bytes);
+        if (got != 32'd1 || bytes != 32'(len))
+          fail($sformatf("R2-3: counter read %0d packets %0d bytes after raw zero counts with bit %0d flipped and one hit of %0d bytes",
+                         got, bytes, R2_3_POSITIONS[i], len));
+      end
       reg_write(A_IRQ_STAT, 32'hF);
 
       // DR-6: clearing one enabled status bit while another sets; reg_irq must stay high

@@ -86,6 +86,7 @@ package acl_tb_pkg;
 
   localparam int ACCESS_TIMEOUT = 4000;     // reg_clk cycles
   localparam int ERROR_POSITIONS [6] = '{0, 1, 3, 32, 47, 63};
+  localparam int R2_3_POSITIONS [3] = '{3, 12, 30};  // packet-count bits 0, 7 and 24
   localparam logic [127:0] BAD_PARITY = {1'b1, 127'd0};
   localparam logic [127:0] BAD_RESULT = 128'd1 << 120;
 

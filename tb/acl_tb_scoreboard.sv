@@ -720,13 +720,21 @@ package acl_tb_scoreboard_pkg;
       end
     endfunction
 
-    // An access cut by reg_rst_n; only counter reads and plain reads are cut on purpose.
+    // Read and clear cut by reg_rst_n; the counter keeps every hit here and the run settles it afterwards
+    logic [1:0] clear_bank = '0;
+    logic [7:0] clear_addr = '0;
+
+    // An access cut by reg_rst_n; only counter reads, read and clear and plain reads are cut on purpose.
     function void access_abort(input bit we, input logic [15:0] addr, input logic [31:0] wdata, input longint now);
       logic [15:0] a;
       a = {addr[15:2], 2'b00};
       if (!we)
         return;
-      if (a == A_CMD && wdata[14:12] == OP_CNT_READ) begin
+      if (a == A_CMD && (wdata[14:12] == OP_CNT_READ || wdata[14:12] == OP_CNT_CLEAR)) begin
+        if (wdata[14:12] == OP_CNT_CLEAR) begin
+          clear_bank = wdata[9:8];
+          clear_addr = wdata[7:0];
+        end
         cmd_active = 0;
         idle_edges.delete();
         skip_until = now + 400;
