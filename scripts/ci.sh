@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff_function signoff run signoff/narew_acl.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function
+step signoff_function signoff run signoff/narew_acl.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step model_tests python3 -m pytest -q model
 step reset_4state make reset-sim
 

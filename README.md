@@ -40,7 +40,7 @@ run are not built yet, and the RTL is not frozen.
 | Every third M7 track free | no shape near a reserved track | held on the placed grid | r03, `make floorplan-check` |
 | Global-route overflow | none | 0 | r03 |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI, commit 0c593bb |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | `signoff run --only coverage`, commit 0c593bb |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | CI, commit 9839d47 |
 
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
@@ -61,7 +61,7 @@ The project needs, as installed on the build machine:
 
 `make ci` is the test command. It runs, in order, with logs under `build/ci/`:
 
-1. `signoff run signoff/narew_acl.toml --only lock,design,bench,mutants`
+1. `signoff run signoff/narew_acl.toml --only lock,design,bench,coverage,mutants`
 2. `python3 -m pytest -q model` (reference model and generated test cases)
 3. `make reset-sim` (four-state Icarus run: no control output unknown after reset)
 4. `make flow-ci` (synthesis, floorplan, power grid, scan flops, placement)
