@@ -89,6 +89,34 @@ $(BUILD)/place.stamp: $(BUILD)/scan.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run_stage,flow/place.tcl)
 
+# STAGES AFTER PLACEMENT
+# They run in their own folder, from a copy of the placed database.
+BUILD2 := build/flow2
+
+.PHONY: stitch cts groute
+stitch: $(BUILD2)/stitch.odb
+cts: $(BUILD2)/cts.odb
+groute: $(BUILD2)/groute.odb
+
+define run_stage2
+	@echo "openroad $(1) -> $(BUILD2)/$(basename $(notdir $(1))).log"
+	@$(OPENROAD) $(1) > $(BUILD2)/$(basename $(notdir $(1))).log 2>&1 || \
+	    { tail -n 40 $(BUILD2)/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+$(BUILD2)/place.odb: $(BUILD)/place.odb
+	@mkdir -p $(BUILD2)
+	cp $< $@
+
+$(BUILD2)/stitch.odb: $(BUILD2)/place.odb flow/scan_stitch.tcl $(LIBRARY_SCRIPTS)
+	$(call run_stage2,flow/scan_stitch.tcl)
+
+$(BUILD2)/cts.odb: $(BUILD2)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
+	$(call run_stage2,flow/cts.tcl)
+
+$(BUILD2)/groute.odb: $(BUILD2)/cts.odb flow/groute.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
+	$(call run_stage2,flow/groute.tcl)
+
 # CHECKS
 flow-checks: $(BUILD)/place.odb
 	@for mode in func shift; do \
@@ -107,7 +135,7 @@ congestion: $(BUILD)/place.odb
 	@grep -A 20 'Final congestion report' $(BUILD)/congestion.log || true
 
 # VERIFICATION
-.PHONY: ci reset-sim picture
+.PHONY: ci reset-sim scan-sim picture
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 ci:
@@ -115,6 +143,9 @@ ci:
 
 reset-sim:
 	tests/sim/run_reset_4state.sh
+
+scan-sim: $(BUILD2)/stitch.odb
+	tests/sim/run_scan_shift.sh $(BUILD2)/stitch.v $(BUILD2)/scan_chains.txt
 
 # LAYOUT PICTURE
 # Regenerates the README's picture from the placed database.

@@ -65,6 +65,17 @@ figure that the run did not produce.
      - 0
      - \-
      - 6,729
+   * - :doc:`r05_first_tree`
+     - bc707f6
+     - 4
+     - global route (clock tree)
+     - 52,489
+     - -36.1
+     - -3,383
+     - +1.1
+     - 0
+     - \-
+     - \-
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

@@ -19,8 +19,10 @@ counters, purple register port, cyan issue and verdict queue) and the rest of
 the logic in grey. Made by `make picture`.*
 
 **Status: not signed off.** The design is placed at full size and meets setup
-at SS with ideal clocks. The clock tree, routing, GDS and the whole sign-off
-run are not built yet, and the RTL is not frozen.
+at SS with ideal clocks. The scan chains are stitched and a first clock tree
+and global route exist, but the tree misses its skew and insertion limits and
+setup misses by 36 ps after global route. Detailed routing, GDS and the whole
+sign-off run are not built yet, and the RTL is not frozen.
 
 ## Targets
 
@@ -28,14 +30,14 @@ run are not built yet, and the RTL is not frozen.
 |---|---|---|---|
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit 0c593bb |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit 0c593bb |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.4 ps, ideal clocks, placement parasitics | r03, commit bc707f6 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | -20.4 ps at FF before the clock tree | r03 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.4 ps placed with ideal clocks; -36.1 ps after the tree and global route | r03, r05 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +16.2 ps at SS, +1.1 ps at FF after the tree and global route | r05 |
 | Maximum transition | 90 ps data, 50 ps clock | no data violation after placement; clock not built | r03 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | not measured, no clock tree | open |
-| Clock-tree wire on M6 and M7 | at least 90% | not measured, no clock tree | open |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 143 ps and 428 ps on the first tree (missed) | r05 |
+| Clock-tree wire on M6 and M7 | at least 90% | not measured on routed wires (65.8% of global-route guides) | r05 |
 | SLVT share of cells | at most 28% | 4.1% | r03 |
 | Outline | 1.5:1 from 50% utilization | 246.24 x 164.16 um, 50.47% | r03 (not frozen) |
-| Placed instances | about 50,000 | 45,998 placed, 55,500 projected | r01, r03 |
+| Placed instances | about 50,000 | 45,998 placed, 52,489 after the tree and hold repair | r01, r03, r05 |
 | Static IR drop per rail | at most 2% | not measured | open |
 | Every third M7 track free | no shape near a reserved track | held on the placed grid | r03, `make floorplan-check` |
 | Global-route overflow | none | 0 | r03 |
@@ -72,7 +74,9 @@ The project needs, as installed on the build machine:
    halos, pin sides, routing layers, the M7 reservation, scan flops)
 
 It ends with a line `ci: N passed, N failed`. The stages of the flow are also
-targets of their own (`synth`, `floorplan`, `pdn`, `scan`, `place`), each
+targets of their own (`synth`, `floorplan`, `pdn`, `scan`, `place`, and after
+CI's reach `stitch`, `cts` and `groute`, with `scan-sim` for the shift
+simulation and `scripts/timing_report.sh` for aged and fresh timing), each
 saving a database in `build/flow/` and rerun only when the content of its
 inputs changes. `NUM_CORES` pins the thread count (8 by default), so a run
 repeats exactly. `build/` may be a link to a larger disk.
