@@ -94,7 +94,7 @@ repeats exactly. `build/` may be a link to a larger disk.
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | CI driver, flow and floorplan checks, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface note, design review, pictures |
+| `doc/` | specification, interface note, design review, integration notes, pictures |
 | `runs/` | table of runs and their records |
 
 The specification (`doc/spec.rst`) derives the pipeline, floorplan, clocking
