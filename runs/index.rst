@@ -85,3 +85,6 @@ HOME, as `.ci/run` runs it: all seven steps passed in 29 minutes (function
 checks 185 s, model tests 4 s, reset run 2 s, flow through placement 1,123 s,
 flow checks 258 s, ``signoff --early`` 97 s, floorplan check 47 s). That is
 over the aim of 20 minutes, mostly for synthesis and timing-driven placement.
+
+A second run on commit fd14470, with coverage added to the function checks,
+passed all seven steps in 23 minutes (function checks 201 s, flow 843 s).
