@@ -170,6 +170,14 @@ the next needs the eighth. Eight entries therefore keep the full rate with
 ``vrd_ready`` high across the whole reserve, and beyond that they absorb
 backpressure.
 
+The queue is a ring of 8 entries, written at the push pointer only, and the
+verdict port is driven from a register that holds a copy of the head entry.
+``vrd_ready`` arrives late, so it only selects between next-state values that
+are computed without it: the read pointer, the count, ``vrd_valid``, the port
+register and the issue credits. The first layout (run r05) used a shifting
+queue whose entry clock gates took their enables from ``vrd_ready``, and it
+missed setup by 36 ps on that input.
+
 Counters
 --------
 

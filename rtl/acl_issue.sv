@@ -23,6 +23,8 @@ module acl_issue
   localparam int WAIT_LIMIT = 16;
 
   logic [3:0] credits;  // verdict queue entries not held by a header
+  logic [3:0] credits_popped;
+  logic [3:0] credits_kept;
   logic [4:0] wait_count;
   logic       skip;
   logic       cop_slot;  // the waiting operation takes this issue edge
@@ -39,13 +41,15 @@ module acl_issue
   end
 
   // CREDITS
+  // pop comes from vrd_ready late in the cycle, so it selects between two sums.
+  assign credits_popped = accept ? credits : credits + 4'd1;
+  assign credits_kept = accept ? credits - 4'd1 : credits;
+
   always_ff @(posedge clk) begin
     if (rst)
       credits <= 4'(QUEUE_DEPTH);
-    else if (accept & ~pop)
-      credits <= credits - 4'd1;
-    else if (pop & ~accept)
-      credits <= credits + 4'd1;
+    else
+      credits <= pop ? credits_popped : credits_kept;
   end
 
   // COUNTER SLOT WAIT

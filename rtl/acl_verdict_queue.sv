@@ -1,4 +1,4 @@
-// Verdict queue whose head entry drives the verdict port.
+// Verdict queue, a ring of entries with a copy of the head entry on the verdict port.
 module acl_verdict_queue
   import acl_pkg::*;
 (
@@ -22,67 +22,74 @@ module acl_verdict_queue
 );
 
   localparam int ENTRY_W = ACTION_W + LABEL_W + TAG_W;
+  localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
-  // Entries move one place toward the head at each pop, so the head is
-  // always entry 0 and the port is driven from its flops. The issue credits
-  // keep a push from ever meeting a full queue.
-  logic [QUEUE_DEPTH-1:0] filled;
-  logic [QUEUE_DEPTH:0]   filled_ext;
-  logic [QUEUE_DEPTH-1:0] kept;
-  logic [QUEUE_DEPTH-1:0] load_push;
-  logic [QUEUE_DEPTH-1:0] load_next;
-  logic [ENTRY_W-1:0]     entry [QUEUE_DEPTH];
-  logic [ENTRY_W-1:0]     behind [QUEUE_DEPTH];
-  logic [ENTRY_W-1:0]     push_entry;
+  // The ring holds every verdict that has not been taken, the head included, and
+  // the port is driven from a copy of the head. vrd_ready arrives late in the
+  // cycle, so it only selects between next-state values that are computed
+  // without it. The issue credits keep a push from ever meeting a full ring.
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] ring;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W-1:0]   read_next;
+  logic [PTR_W:0]     count;
+  logic [PTR_W:0]     count_push;
+  logic [ENTRY_W-1:0] push_entry;
+  logic [ENTRY_W-1:0] head;
+  logic [ENTRY_W-1:0] candidate;
+  logic [ENTRY_W-1:0] head_kept;
+  logic               valid_kept;
+  logic               valid_popped;
 
-  assign pop = filled[0] & vrd_ready;
   assign push_entry = {push_action, push_label, push_tag};
-  assign filled_ext = {1'b0, filled};
+  assign pop = vrd_valid & vrd_ready;
 
+  // RING
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic               entry_clk;
-    logic [ENTRY_W-1:0] value;
-
-    assign kept[i] = pop ? filled_ext[i+1] : filled_ext[i];
-    if (i == 0) begin : g_head
-      assign load_push[i] = push & ~kept[i];
-    end else begin : g_body
-      assign load_push[i] = push & ~kept[i] & kept[i-1];
-    end
-    if (i == QUEUE_DEPTH - 1) begin : g_tail
-      assign behind[i] = '0;
-    end else begin : g_inner
-      assign behind[i] = entry[i+1];
-    end
-    assign load_next[i] = pop & filled_ext[i+1];
+    logic ring_clk;
 
     acl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_push[i] | load_next[i] | rst),
+      .enable      (push & (write_ptr == PTR_W'(i))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (ring_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (rst)
-        value <= '0;
-      else if (load_push[i])
-        value <= push_entry;
-      else
-        value <= behind[i];
-    end
-
-    assign entry[i] = value;
+    always_ff @(posedge ring_clk)
+      ring[i] <= push_entry;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      filled <= '0;
-    else
-      filled <= kept | load_push;
+      write_ptr <= '0;
+    else if (push)
+      write_ptr <= write_ptr + PTR_W'(1);
   end
 
-  assign vrd_valid = filled[0];
-  assign {vrd_action, vrd_label, vrd_tag} = entry[0];
+  // HEAD CANDIDATE
+  // The entry behind the head, or the pushed verdict when there is none behind it.
+  assign read_next = read_ptr + PTR_W'(1);
+  assign candidate = (count > (PTR_W+1)'(1)) ? ring[read_next] : push_entry;
+  assign count_push = count + (PTR_W+1)'(push);
+  assign head_kept = (~vrd_valid & push) ? push_entry : head;
+  assign valid_kept = (count_push != '0);
+  assign valid_popped = (count_push > (PTR_W+1)'(1));
+
+  // LATE SELECT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr <= '0;
+      count <= '0;
+      vrd_valid <= 1'b0;
+      head <= '0;
+    end else begin
+      read_ptr <= pop ? read_next : read_ptr;
+      count <= pop ? count_push - (PTR_W+1)'(1) : count_push;
+      vrd_valid <= pop ? valid_popped : valid_kept;
+      head <= pop ? candidate : head_kept;
+    end
+  end
+
+  assign {vrd_action, vrd_label, vrd_tag} = head;
 
 endmodule
