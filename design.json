@@ -69,7 +69,8 @@
       "+test=errors",
       "+test=bypass",
       "+test=mixed",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=powerup +ram_seed=3"
     ]
   },
   "spec": "doc/spec.rst",

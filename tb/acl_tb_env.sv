@@ -307,7 +307,8 @@ package acl_tb_env_pkg;
       vif.reg_req = 1'b1;
       vif.reg_we = we;
       vif.reg_addr = addr;
-      vif.reg_wdata = wdata;
+      // A read carries arbitrary write data, which it must not store anywhere
+      vif.reg_wdata = we ? wdata : $urandom();
       sb.access_start(we, addr, wdata, vif.edge_count);
       waited = 0;
       forever begin
@@ -433,6 +434,13 @@ package acl_tb_env_pkg;
       logic [56:0] unused;
       data_write({64'd0, word});
       reg_write(A_CMD, cmd_word(OP_CNT_RAW, 1'($urandom_range(1)), 2'(bank), addr));
+      counter_resolve(0, '0, '0, unused);
+    endtask
+
+    // A counter read whose counts are left unread; the model takes its own
+    task counter_read_only(input int bank, input logic [7:0] addr);
+      logic [56:0] unused;
+      reg_write(A_CMD, cmd_word(OP_CNT_READ, 1'($urandom_range(1)), 2'(bank), addr));
       counter_resolve(0, '0, '0, unused);
     endtask
 
@@ -2262,6 +2270,50 @@ package acl_tb_env_pkg;
       program_defaults(16);
       add_random_rules(24, 24);
 
+      // Byte selects of every class, read with arbitrary write data on the bus and then read again
+      for (int c = 0; c < 16; c++) begin
+        reg_check(A_SEL + 16'(8 * c), "class select");
+        reg_check(A_SEL + 16'(8 * c + 4), "class select");
+        reg_check(A_DEFACTION + 16'(4 * c), "class default");
+      end
+      reg_check(A_SEL + 16'h0080, "past the class table");
+      for (int c = 0; c < 16; c++) begin
+        reg_check(A_SEL + 16'(8 * c), "class select read again");
+        reg_check(A_SEL + 16'(8 * c + 4), "class select read again");
+      end
+
+      // One lookup per class through an exact rule in each stage, so the stage-2 key of every class
+      // depends on all ten of its byte selects
+      for (int c = 0; c < 16; c++) begin
+        int w1;
+        int w2;
+        placed = 0;
+        for (int attempt = 0; attempt < 40 && !placed; attempt++) begin
+          m = random_meta();
+          k1 = m[103:0];
+          w1 = -1;
+          for (int w = 3; w >= 0; w--)
+            if (!sb.table1[w][sb.addr1(w, k1)][126])
+              w1 = w;
+          if (w1 < 0)
+            continue;
+          label = {4'(c), 8'($urandom())};
+          put_rule1(w1, k1, 0, 63, label, 0);
+          k2 = sb.key2_of(m);
+          w2 = -1;
+          for (int w = 3; w >= 0; w--)
+            if (!sb.table2[w][sb.addr2(w, k2)][126])
+              w2 = w;
+          if (w2 < 0)
+            continue;
+          put_rule2(w2, k2, 0, 63, new_action(), 0);
+          push_header(m, random_len());
+          placed = 1;
+        end
+        if (!placed)
+          fail($sformatf("bench: no free slots for the lookup of class %0d", c));
+      end
+
       // Equal priorities across ways: an exact rule in way 0 or 1 against wildcard rules in ways 2 and 3.
       // Sets 0 and 1 tie, set 2 gives way 3 the higher priority and set 3 gives it to way 2, so every way wins.
       for (int i = 0; i < 4; i++) begin
@@ -2380,6 +2432,12 @@ package acl_tb_env_pkg;
           reg_check(map_list[i], "after writing the complement");
         end
 
+      // Every address once more, so a read that stored its write data shows on the next read
+      set_reg_period(reg_setup);
+      foreach (map_list[i])
+        reg_check(map_list[i], "read again after a read");
+      set_reg_period(reg_nominal);
+
       // Address bits 1:0 are ignored
       reg_write(A_DEFLABEL + 16'h0007, 32'h0000_0ABC);
       reg_check(A_DEFLABEL + 16'h0004, "write with address bits 1:0 set");
@@ -2407,6 +2465,108 @@ package acl_tb_env_pkg;
       check_irq("register map");
     endtask
 
+    // RUN: powerup
+    // The macros start with arbitrary words (+ram_seed), so every entry that initialization leaves alone shows:
+    // lookups that read every address of every way with all profile masks cleared, then every counter by command
+    task run_powerup();
+      logic [255:0] m;
+      logic [91:0] k2;
+      logic [7:0] a;
+      result_t r;
+      bit seen [2][4][256];
+      int left;
+      int sent;
+      int ram_seed;
+      logic [7:0] corners [6] = '{8'h00, 8'h01, 8'h02, 8'h80, 8'hFE, 8'hFF};
+      watchdog_ns = 250000.0;
+      if (!$value$plusargs("ram_seed=%d", ram_seed)) begin
+        fail("the powerup run needs +ram_seed, or the macros may start clean");
+        return;
+      end
+      power_up();
+      wait_init();
+      reg_write(A_IRQ_EN, 32'hF);
+      check_irq("after initialization");
+
+      // With every profile mask cleared, a valid word with good parity and a profile below PROFILES hits any key
+      set_reg_period(reg_setup);
+      for (int p = 0; p < PROFILES; p++)
+        for (int i = 0; i < 4; i++) begin
+          reg_write(A_PMASK1 + 16'(16 * p + 4 * i), 32'd0);
+          reg_write(A_PMASK2 + 16'(16 * p + 4 * i), 32'd0);
+        end
+      program_defaults(16);
+
+      // Headers kept only while they read an address not read before
+      foreach (seen[s, w, i])
+        seen[s][w][i] = 0;
+      left = 2 * 4 * 256;
+      sent = 0;
+      for (int attempt = 0; attempt < 40000 && left > 0; attempt++) begin
+        bit fresh;
+        m = random_meta();
+        r = sb.lookup(m, 0);
+        fresh = 0;
+        for (int w = 0; w < 4; w++) begin
+          a = r.s1_addr[8 * w +: 8];
+          if (!seen[0][w][a]) begin
+            seen[0][w][a] = 1;
+            left--;
+            fresh = 1;
+          end
+          a = r.s2_addr_all[8 * w +: 8];
+          if (!seen[1][w][a]) begin
+            seen[1][w][a] = 1;
+            left--;
+            fresh = 1;
+          end
+        end
+        if (fresh) begin
+          push_header(m, random_len());
+          sent++;
+        end
+      end
+      if (left > 0)
+        fail($sformatf("bench: %0d table entries left unread by the lookups", left));
+      note($sformatf("powerup: %0d headers read all %0d table entries", sent, 2 * 4 * 256));
+      vrd_mode = VRD_HIGH;
+      src_mode = SRC_QUEUE;
+      wait_queue_empty();
+      drain();
+      check_irq("after lookups of every table entry");
+
+      // Counters read by command, which decodes the word and logs any error: every address once, in banks
+      // taken in turn, and the ends and the middle of every bank with their counts read back
+      for (int i = 0; i < 256; i++)
+        counter_read_only(i % 4, 8'(i));
+      for (int b = 0; b < 4; b++)
+        foreach (corners[i])
+          counter_check(b, corners[i]);
+      reg_check(A_CNT_PKT, "after reading every counter");
+      reg_check(A_CNT_BYTE, "after reading every counter");
+      check_irq("after reading every counter");
+
+      // Rule words at the ends and the middle of each macro, read back
+      for (int stage = 0; stage < 2; stage++)
+        for (int w = 0; w < 4; w++)
+          foreach (corners[i])
+            rule_check(stage, w, corners[i]);
+
+      // A wildcard rule in each stage is found by the same kind of lookup, so the method sees a valid word
+      m = random_meta();
+      a = sb.addr1(2, m[103:0]);
+      rule_write(0, 2, a, rule1_word(1'b1, {$urandom(), $urandom(), $urandom(), 8'($urandom())}, 4'd1, 6'd5, 12'h7A5));
+      k2 = sb.key2_of(m);
+      a = sb.addr2(1, k2);
+      rule_write(1, 1, a, rule2_word(1'b1, {$urandom(), $urandom(), 28'($urandom())}, 4'd2, 6'd9, 24'h12_3456));
+      set_reg_period(reg_nominal);
+      send_and_wait(m, 14'd1234);
+      counter_check(1, a);
+      check_irq("after the wildcard rules");
+      require(sb.cov_s1_hit[2] == 1 && sb.cov_s2_hit[1] == 1, "one stage-1 and one stage-2 hit on the wildcard rules");
+      require(sb.cov_def_label == sent && sb.cov_def_action == sent, "defaults for every header of the sweep");
+    endtask
+
     // DISPATCH
     function void read_plusargs();
       void'($value$plusargs("test=%s", test_name));
@@ -2430,6 +2590,7 @@ package acl_tb_env_pkg;
         "bypass": run_bypass();
         "mixed": run_mixed();
         "regmap": run_regmap();
+        "powerup": run_powerup();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (errors == 0 && sb.exp_q.size() != 0)

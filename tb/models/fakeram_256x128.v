@@ -17,6 +17,26 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
   integer     i;
 
+  // POWER-UP CONTENT
+  // A real macro powers up with arbitrary words. With +ram_seed=N every word
+  // starts from a pattern drawn from N and the instance name, valid and check
+  // bits included, so an entry that initialization misses is seen as garbage
+  // and not as a clean zero. Without the plusarg the array starts as the
+  // simulator leaves it (unknown in a four-state simulator).
+  integer     seed;
+  integer     k;
+  reg [767:0] path;
+
+  initial begin
+    if ($value$plusargs("ram_seed=%d", seed)) begin
+      $sformat(path, "%m");
+      for (k = 0; k < 96; k = k + 1)
+        seed = seed * 31 + path[8 * k +: 8];
+      for (k = 0; k < 256; k = k + 1)
+        mem[k] = {$random(seed), $random(seed), $random(seed), $random(seed)};
+    end
+  end
+
   // The read returns the old word on a write cycle. An unknown address or write
   // enable with chip enable high spoils every word, as the kit's model does.
   always @(posedge clk) begin
