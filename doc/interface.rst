@@ -58,7 +58,9 @@ change or drop the header while it is not accepted.
 Every accepted header produces exactly one verdict, in acceptance order. A
 verdict is taken at an edge where ``vrd_valid`` and ``vrd_ready`` are both
 high. The verdict queue holds 8 entries, and ``vrd_ready`` may be low for any
-length of time without loss.
+length of time without loss. ``vrd_action``, ``vrd_label`` and ``vrd_tag`` are
+defined only while ``vrd_valid`` is high, and they hold their values until the
+verdict is taken.
 
 Latency is counted from the edge at which the header is accepted to the edge
 at which its verdict is taken. With the queue empty and ``vrd_ready`` high it is

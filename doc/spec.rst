@@ -128,9 +128,8 @@ edges of a header are numbered from its acceptance at E0.
 =====  ==================================================================
 Edge   Work
 =====  ==================================================================
-E0     header accepted, four stage-1 addresses hashed from the input pins
-       and registered
-E1     stage-1 ways read
+E0     header accepted, stage-1 key registered
+E1     four stage-1 addresses hashed from the held key, stage-1 ways read
 E2     read words registered beside the macros
 E3     masked compare of four ways under all profiles, select by each
        rule's profile, parity check
@@ -153,9 +152,7 @@ these free edges.
 Latency is counted from the edge at which a header is accepted to the edge
 at which its verdict is accepted, with ``vrd_ready`` high. It is 12 cycles
 against the specification's limit of 14, which the egress scheduler reserves.
-The two spare cycles are the reserve for timing fixes. If the header input
-budget is missed, the first of them moves the stage-1 hash out of E0 into a
-cycle of its own.
+The two spare cycles are the reserve for timing fixes, and both are unused.
 
 The metadata waits for the crossbar in a small ring, written at E0 and read at
 E6, instead of a shift pipeline of 256-bit registers. Frame length and tag
@@ -171,12 +168,14 @@ the next needs the eighth. Eight entries therefore keep the full rate with
 backpressure.
 
 The queue is a ring of 8 entries, written at the push pointer only, and the
-verdict port is driven from a register that holds a copy of the head entry.
-``vrd_ready`` arrives late, so it only selects between next-state values that
-are computed without it: the read pointer, the count, ``vrd_valid``, the port
-register and the issue credits. The first layout (run r05) used a shifting
-queue whose entry clock gates took their enables from ``vrd_ready``, and it
-missed setup by 36 ps on that input.
+verdict port reads the head entry through the read multiplexer. ``vrd_ready``
+arrives late, so it only selects between next-state values that are computed
+without it: the read pointer, the count, ``vrd_valid`` and the issue credits.
+The verdict data is therefore defined only while ``vrd_valid`` is high. The
+first layout (r05) used a shifting queue whose entry clock gates took their
+enables from ``vrd_ready``, and it missed setup by 36 ps on that input. A
+port register loaded from the ring (r07) still left ``vrd_ready`` 32 ps short,
+because synthesis folded the late select into the register's enable logic.
 
 Counters
 --------
@@ -270,7 +269,9 @@ After ``core_rst_n`` is released, the init sequencer writes all 256 addresses
 of all twelve macros in parallel, one address a cycle, in 256 cycles. No
 lookup runs then, so it uses both edges of each cycle. Each entry gets the all-zero word,
 which is an invalid rule with correct parity and a counter with zero counts
-and correct check bits. ``hdr_ready`` stays low, register accesses wait, and
+and correct check bits. The testbench's macro model can start from seeded
+arbitrary content (``+ram_seed``), so that the powerup run sees any entry that
+initialization misses. ``hdr_ready`` stays low, register accesses wait, and
 ``STATUS`` bit 0 rises when the sequencer is done.
 
 No macro entry is read before it is written, and no address or write
@@ -608,11 +609,14 @@ After 30 ps of uncertainty and the flip-flop, a stage has about 890 ps. We
 plan each stage for about 15 gate levels, some 550 ps derated, which leaves
 about 300 ps for wire and skew. The budgets at the edges of the pipeline are:
 
-- E0 has 1000 - 400 - 30 = 570 ps from the header pins to the address
-  registers. The masked CRC-8 is an AND and an XOR tree of about six levels,
-  some 300 ps derated, which leaves about 250 ps for the input buffers and the
-  fanout of each key bit to four ways. If this is missed, the first spare
-  cycle takes the hash.
+- E0 has 1000 - 400 - 30 = 570 ps from the header pins to the key
+  register. The masked CRC-8, an AND and an XOR tree of about six levels and
+  some 300 ps derated, runs from that register to the macro address pins
+  before E1, behind the address multiplexer. The first plan hashed at E0,
+  from the pins to address registers. It met setup by only 3.4 ps at the
+  first placement (r03) and missed it by 61.7 ps at the next (r06), so the
+  hash moved behind the key register. That keeps the latency at 12 cycles,
+  where a hash cycle of its own would have taken one of the spare cycles.
 - The outputs have 1000 - 500 - 30 = 470 ps for clock-to-output and the wire
   to the pin, so the output flip-flops sit by the south pins.
 - ``vrd_ready`` has 470 ps into the queue's read logic, which is kept shallow.
@@ -717,9 +721,14 @@ bypass         hits on one counter two, four and six cycles     counts and read-
                apart, with reads, read and clear and raw        against the model
                writes among them
 mixed          exact and wildcard rules in both stages, wide    every placed rule found, misses
-               and narrow hash masks                            give the defaults
-regmap         every register and some unlisted addresses       reset values, access types,
-                                                                reads of 0
+               and narrow hash masks, one rule pair for each    give the defaults, each class
+               label class                                      selects its own ten bytes
+regmap         every register and some unlisted addresses,      reset values, access types,
+               each read twice, reads with arbitrary write      reads of 0, no read changes a
+               data on the bus                                  register
+powerup        macros start with seeded arbitrary words;        no hit, no parity or ECC event,
+               lookups with cleared profile masks read every    zero counts, defaults
+               table entry, counters read at every address
 =============  ===============================================  ================================
 
 The throughput figure is taken over a window of sustained valid headers with
@@ -741,15 +750,21 @@ Besides the testbench:
   whose testbench passes), equivalence, crossings, timing in both modes at
   both corners, layout, power grid and static drop.
 
-On commit 0c593bb the mutants check caught 29 of the 30 drawn mutants and 20
-of the 20 in control logic, and coverage reached 100% of lines and branches
-with one exclusion (the unused state code of the register core). One mutant
-survives: it raises the acknowledge of a rule command one or two core cycles
-early. No port outcome that the interface note states can see this, because
-the next access and every header accepted after the acknowledge still come
-after the table write. This rests on reading the RTL, not on a proof, and it
-stays listed here as a weakness of the testbench, which does not bound the
-acknowledge time.
+On the RTL of commit dd406cb and later (verdict queue ring), the first draw of
+mutants left three survivors. Two got better tests: random power-up content of
+the macros (run powerup) catches an init sequencer that skips addresses, and
+reads with arbitrary write data on the bus (runs regmap and mixed) catch a
+select register that a read overwrites. The mutants check then caught 29 of
+the 30 drawn mutants and 20 of the 20 in control logic, and coverage reached
+100% of lines and branches with one exclusion (the unused state code of the
+register core). One mutant survives: it raises the acknowledge of a rule
+command one or two core cycles early. No port outcome that the interface note
+states can see this, because the acknowledge crosses a two-flop ``reg_clk``
+synchronizer, and the next access and every header accepted after the
+acknowledge still come after the table write. This rests on reading the RTL,
+not on a proof, and it stays listed here as a weakness of the testbench, which
+does not bound the acknowledge time. Random power-up content is used in the
+powerup run only, with one seed.
 
 Estimates
 ---------

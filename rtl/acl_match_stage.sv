@@ -206,20 +206,12 @@ module acl_match_stage
     end
   end
 
-  // HASH (E0)
-  logic [WAYS-1:0][ADDR_W-1:0] hash_next;
-  logic [WAYS-1:0][ADDR_W-1:0] hash_addr;
-  logic                        hash_clk;
-
-  for (genvar w = 0; w < WAYS; w++) begin : g_hash
-    localparam logic [8*HASH_W-1:0] MATRIX = crc8_matrix(CRC_POLY[8*w +: 8]);
-    logic [KEY_W-1:0] masked_key;
-
-    assign masked_key = key & hmask[w];
-    for (genvar j = 0; j < ADDR_W; j++) begin : g_bit
-      assign hash_next[w][j] = ^(masked_key & MATRIX[j*HASH_W +: KEY_W]);
-    end
-  end
+  // KEY HOLD
+  logic             hash_clk;
+  logic             lookup_clk;
+  logic [KEY_W-1:0] hash_key;
+  logic [KEY_W-1:0] compare_key;
+  logic [3:0]       compare_def;
 
   acl_clock_gate u_gate_hash (
     .clk         (clk),
@@ -227,18 +219,6 @@ module acl_match_stage
     .test_enable (scan_en),
     .gated_clk   (hash_clk)
   );
-
-  always_ff @(posedge hash_clk) begin
-    if (rst)
-      hash_addr <= '0;
-    else
-      hash_addr <= hash_next;
-  end
-
-  // KEY HOLD
-  logic             lookup_clk;
-  logic [KEY_W-1:0] compare_key;
-  logic [3:0]       compare_def;
 
   acl_clock_gate u_gate_lookup (
     .clk         (clk),
@@ -249,6 +229,8 @@ module acl_match_stage
 
   if (KEY_STABLE) begin : g_key_stable
     logic key_clk;
+
+    assign hash_key = key;
 
     acl_clock_gate u_gate_key (
       .clk         (clk),
@@ -270,6 +252,8 @@ module acl_match_stage
     logic [KEY_W-1:0] held_key;
     logic [3:0]       held_def;
 
+    assign hash_key = held_key;
+
     always_ff @(posedge hash_clk) begin
       if (rst) begin
         held_key <= '0;
@@ -289,6 +273,34 @@ module acl_match_stage
         compare_def <= held_def;
       end
     end
+  end
+
+  // HASH
+  logic [WAYS-1:0][ADDR_W-1:0] hash_next;
+  logic [WAYS-1:0][ADDR_W-1:0] hash_addr;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_hash
+    localparam logic [8*HASH_W-1:0] MATRIX = crc8_matrix(CRC_POLY[8*w +: 8]);
+    logic [KEY_W-1:0] masked_key;
+
+    assign masked_key = hash_key & hmask[w];
+    for (genvar j = 0; j < ADDR_W; j++) begin : g_bit
+      assign hash_next[w][j] = ^(masked_key & MATRIX[j*HASH_W +: KEY_W]);
+    end
+  end
+
+  // A key taken straight from the input pins leaves too little of the cycle for the
+  // hash, so that key is registered as it is accepted and the hash of the held key
+  // goes to the macro address pins without a register of its own.
+  if (KEY_STABLE) begin : g_hash_reg
+    always_ff @(posedge hash_clk) begin
+      if (rst)
+        hash_addr <= '0;
+      else
+        hash_addr <= hash_next;
+    end
+  end else begin : g_hash_held
+    assign hash_addr = hash_next;
   end
 
   // TABLE PORT AND MACRO CONTROL

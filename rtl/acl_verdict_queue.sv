@@ -1,4 +1,4 @@
-// Verdict queue, a ring of entries with a copy of the head entry on the verdict port.
+// Verdict queue, a ring of entries whose head drives the verdict port.
 module acl_verdict_queue
   import acl_pkg::*;
 (
@@ -24,10 +24,11 @@ module acl_verdict_queue
   localparam int ENTRY_W = ACTION_W + LABEL_W + TAG_W;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
-  // The ring holds every verdict that has not been taken, the head included, and
-  // the port is driven from a copy of the head. vrd_ready arrives late in the
-  // cycle, so it only selects between next-state values that are computed
-  // without it. The issue credits keep a push from ever meeting a full ring.
+  // The ring holds every verdict that has not been taken, and the port reads the
+  // head entry through the read multiplexer. vrd_ready arrives late in the cycle,
+  // so it only selects between next-state values of the pointer, the count and
+  // vrd_valid that are computed without it. The entries' clock gates depend on
+  // the push alone. The issue credits keep a push from ever meeting a full ring.
   logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] ring;
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
@@ -35,9 +36,6 @@ module acl_verdict_queue
   logic [PTR_W:0]     count;
   logic [PTR_W:0]     count_push;
   logic [ENTRY_W-1:0] push_entry;
-  logic [ENTRY_W-1:0] head;
-  logic [ENTRY_W-1:0] candidate;
-  logic [ENTRY_W-1:0] head_kept;
   logic               valid_kept;
   logic               valid_popped;
 
@@ -66,30 +64,24 @@ module acl_verdict_queue
       write_ptr <= write_ptr + PTR_W'(1);
   end
 
-  // HEAD CANDIDATE
-  // The entry behind the head, or the pushed verdict when there is none behind it.
+  // LATE SELECT
   assign read_next = read_ptr + PTR_W'(1);
-  assign candidate = (count > (PTR_W+1)'(1)) ? ring[read_next] : push_entry;
   assign count_push = count + (PTR_W+1)'(push);
-  assign head_kept = (~vrd_valid & push) ? push_entry : head;
   assign valid_kept = (count_push != '0);
   assign valid_popped = (count_push > (PTR_W+1)'(1));
 
-  // LATE SELECT
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr <= '0;
       count <= '0;
       vrd_valid <= 1'b0;
-      head <= '0;
     end else begin
       read_ptr <= pop ? read_next : read_ptr;
       count <= pop ? count_push - (PTR_W+1)'(1) : count_push;
       vrd_valid <= pop ? valid_popped : valid_kept;
-      head <= pop ? candidate : head_kept;
     end
   end
 
-  assign {vrd_action, vrd_label, vrd_tag} = head;
+  assign {vrd_action, vrd_label, vrd_tag} = ring[read_ptr];
 
 endmodule

@@ -207,7 +207,7 @@ module narew_acl
   );
 
   // STAGE 1 (E0 to E4)
-  // The hash is taken straight from the header pins at the accepting edge.
+  // The header key is registered at the accepting edge and hashed on the way to the macros.
   logic                    s1_res_valid;
   logic [LABEL_W-1:0]      s1_res_value;
   logic [WAYS-1:0]         s1_ce;
