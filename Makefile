@@ -90,32 +90,28 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run_stage,flow/place.tcl)
 
 # STAGES AFTER PLACEMENT
-# They run in their own folder, from a copy of the placed database.
-BUILD2 := build/flow2
-
 .PHONY: stitch cts groute
-stitch: $(BUILD2)/stitch.odb
-cts: $(BUILD2)/cts.odb
-groute: $(BUILD2)/groute.odb
+stitch: $(BUILD)/stitch.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
 
-define run_stage2
-	@echo "openroad $(1) -> $(BUILD2)/$(basename $(notdir $(1))).log"
-	@$(OPENROAD) $(1) > $(BUILD2)/$(basename $(notdir $(1))).log 2>&1 || \
-	    { tail -n 40 $(BUILD2)/$(basename $(notdir $(1))).log; exit 1; }
-endef
+$(BUILD)/stitch.stamp: $(BUILD)/place.odb flow/scan_stitch.tcl $(LIBRARY_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/place.odb flow/scan_stitch.tcl $(LIBRARY_SCRIPTS))
 
-$(BUILD2)/place.odb: $(BUILD)/place.odb
-	@mkdir -p $(BUILD2)
-	cp $< $@
+$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
+	$(call run_stage,flow/scan_stitch.tcl)
 
-$(BUILD2)/stitch.odb: $(BUILD2)/place.odb flow/scan_stitch.tcl $(LIBRARY_SCRIPTS)
-	$(call run_stage2,flow/scan_stitch.tcl)
+$(BUILD)/cts.stamp: $(BUILD)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
 
-$(BUILD2)/cts.odb: $(BUILD2)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
-	$(call run_stage2,flow/cts.tcl)
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,flow/cts.tcl)
 
-$(BUILD2)/groute.odb: $(BUILD2)/cts.odb flow/groute.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
-	$(call run_stage2,flow/groute.tcl)
+$(BUILD)/groute.stamp: $(BUILD)/cts.odb flow/groute.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/groute.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/groute.odb: $(BUILD)/groute.stamp
+	$(call run_stage,flow/groute.tcl)
 
 # CHECKS
 flow-checks: $(BUILD)/place.odb
@@ -144,8 +140,8 @@ ci:
 reset-sim:
 	tests/sim/run_reset_4state.sh
 
-scan-sim: $(BUILD2)/stitch.odb
-	tests/sim/run_scan_shift.sh $(BUILD2)/stitch.v $(BUILD2)/scan_chains.txt
+scan-sim: $(BUILD)/stitch.odb
+	tests/sim/run_scan_shift.sh $(BUILD)/stitch.v $(BUILD)/scan_chains.txt
 
 # LAYOUT PICTURE
 # Regenerates the README's picture from the placed database.

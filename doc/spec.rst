@@ -475,14 +475,24 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, wider than tall, sized for 50% starting
-utilization of cells and macros together. It is fixed at RTL freeze from the
-synthesized cell area. The first estimate is:
+utilization of cells and macros together. It was fixed at RTL freeze from the
+cells after synthesis, scan and the clock tree. The first estimate was:
 
 - cells 7,500 um2,
 - macros 8 x 16.72 x 84 + 4 x 16.72 x 42 = 11,236 + 2,809 = 14,045 um2,
 - core area (7,500 + 14,045) / 0.5 = 43,090 um2,
 - width sqrt(1.5 x 43,090) = 254.2 um and height 169.5 um, so about
   254 x 170 um.
+
+At RTL freeze (commit bb82df4) the synthesized logic with its scan-enable
+buffers took 3,325.3 um2 and the 7,399 scan flops 2,696.9 um2 (scan stage of
+r09), and the clock tree of r05 took 413.1 um2. The tree of the frozen RTL
+did not exist yet, and its flop count differs from r05's by under 1%. With
+the 14,044.8 um2 of macros, the core needs 40,960 um2 at 50%. Whole rows of
+2.16 um and the 1.5:1 ratio give a core of 248.40 x 164.16 um inside a
+2.16 um margin, a die of 252.72 x 168.48 um (42,578.3 um2) and a starting
+utilization of 50.22%. The floorplan settings hold this outline, and
+``scripts/outline_from_run.tcl`` recomputes it from a clock tree stage.
 
 Two 84 um macros stacked would need 168 um of the 170 um height, leaving no
 room for halos or logic. The 256x128 macros therefore form one row along the

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
 # RUN
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(NAREW_BUILD)] ? $::env(NAREW_BUILD) : "build/flow"}]
 set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 

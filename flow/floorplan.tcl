@@ -24,19 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is the 1.5:1 outline. The core height is a multiple of 2.16 um, which holds whole
-# rows (0.27 um) and keeps the north row's M4 pins on the M4 tracks (0.048 um).
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set height_step 2.16
-set site_width 0.054
-set exact_height [expr {(2 * $die_margin * (1 - $aspect_ratio) + sqrt(pow(2 * $die_margin * ($aspect_ratio - 1), 2) + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($exact_height / $height_step) * $height_step}]
-set core_width [expr {round(($aspect_ratio * ($core_height + 2 * $die_margin) - 2 * $die_margin) / $site_width) * $site_width}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um, utilization %.2f%%" \
-    $cell_area $macro_area $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {100 * $utilization}]]
+# The outline is frozen. Starting utilization counts the cells at the freeze, after
+# synthesis, scan and the clock tree, so the synthesized area alone only guards it.
+if {$cell_area > $frozen_cell_area} {
+    error [format "synthesized cells take %.1f um2, more than the %.1f um2 of the frozen outline" $cell_area $frozen_cell_area]
+}
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
+set utilization [expr {($frozen_cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN synthesized cells %.1f um2, cells at freeze %.1f um2, macros %.1f um2, die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $frozen_cell_area $macro_area $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {100 * $utilization}]]
 
 set core_x0 $die_margin
 set core_y0 $die_margin
@@ -46,7 +43,8 @@ initialize_floorplan -site $site_name \
     -die_area [list 0 0 [expr {$core_x1 + $die_margin}] [expr {$core_y1 + $die_margin}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-odb::dbDoubleProperty_create $block start_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block start_cell_area_um2 $frozen_cell_area
+odb::dbDoubleProperty_create $block synthesized_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block start_utilization $utilization
 
 # TRACKS

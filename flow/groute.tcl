@@ -1,6 +1,5 @@
 source flow/common.tcl
 set_thread_count $thread_count
-set build_dir build/flow2
 set ::clock_tree_built 1
 load_stage $build_dir/cts.odb
 set block [ord::get_db_block]

@@ -1,6 +1,5 @@
 source flow/common.tcl
 set_thread_count $thread_count
-set build_dir build/flow2
 load_stage $build_dir/place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -5,9 +5,14 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
+# The outline was frozen at RTL freeze by scripts/outline_from_run.tcl, from the cells
+# after synthesis, scan and the clock tree at 50% starting utilization and 1.5:1.
 set target_utilization 0.50
 set aspect_ratio 1.5                           ;# die width over height
 set die_margin 2.16                            ;# whole rows, sites and M4 tracks
+set die_width 252.720
+set die_height 168.480
+set frozen_cell_area 6435.3                  ;# um2 of cells at the freeze
 set macro_halo 2.0                             ;# no rows within this distance of a macro
 set pin_channel 15.0                           ;# between the pin edges of two facing macros
 set back_gap 0.0                               ;# between the backs of two macros

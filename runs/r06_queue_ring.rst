@@ -1,5 +1,5 @@
-r06: verdict queue ring, and the stage-1 hash off the input path
-================================================================
+r06 to r08: verdict queue and stage-1 hash before RTL freeze
+============================================================
 
 Run r05 missed setup by 36.1 ps after global route on ``vrd_ready``, which
 drove the enables of the shifting verdict queue's entry clock gates through
@@ -41,14 +41,45 @@ pins through the address multiplexer before E1, with no address register of
 its own. The hash then has a whole cycle instead of 570 ps, and latency stays
 at 12 cycles, where the planned fallback (a hash cycle of its own) would have
 used one of the two spare cycles. Stage 2 keeps its registered hash, whose
-key comes from a register. The bench passed on the change. Its placement is
-run r07.
+key comes from a register. The bench passed on the change.
 
-=========================  ==============  ==============
-Figure                     r03 (old RTL)   r06 (ring)
-=========================  ==============  ==============
-placed cells               45,998          46,243
-setup SS, placed           +3.4 ps         -61.7 ps
-worst path                 hash            hash
-hold FF, placed            -20.4 ps        -16.1 ps
-=========================  ==============  ==============
+r07 and r08
+-----------
+
+r07 placed the hash change with the ring's port register. The hash paths left
+the report, and ``vrd_ready`` came back 32.0 ps short, into the port register
+``u_queue.head``. Synthesis had folded the late select into the register's
+reset and enable logic, six levels after ``vrd_ready``::
+
+   Startpoint: vrd_ready (input port clocked by core_clk)
+   Endpoint: u_queue.head[4]$_SDFFE_PN0P_
+        4    4.6   28.7   23.3  672.7 v _59062_/Y (NAND2x2_ASAP7_75t_R)
+        3    4.3   32.5   56.1  728.7 v _59066_/Y (OR2x2_ASAP7_75t_R)
+       17   15.8   38.1   49.6  778.4 v place19927/Y (BUFx5_ASAP7_75t_L)
+                               -32.0   slack (VIOLATED)
+
+r08 drove the port from the ring's head through the read multiplexer. The
+input paths met, and the output paths missed by 30.4 ps, from the read
+pointer through its 352 loads and the 8:1 multiplexer to ``vrd_action``.
+
+Commit bb82df4 puts a two-slot stage between the ring and the port. The ring
+fills the slots alternately, a slot emptied at one edge is refilled at the next
+at the earliest, and the port shows the head slot through a 2:1 multiplexer.
+Every load enable and clock gate of the data then depends on registers and
+the push only, and ``vrd_ready`` selects the head select, the two slot flags,
+``vrd_valid`` and the credits. Latency stays at 12 cycles. Bench, coverage
+and mutants passed on it, and it is placed in r09 on the frozen outline.
+
+=========================  ==============  ==============  ==============  ==============
+Figure                     r03 (old RTL)   r06             r07             r08
+=========================  ==============  ==============  ==============  ==============
+queue port                 shifting        ring, register  ring, register  ring, mux
+stage-1 hash               at E0           at E0           held key        held key
+placed cells               45,998          46,243          45,842          45,587
+setup SS, placed (ps)      +3.4            -61.7           -32.0           -30.4
+worst endpoint             hash register   hash register   ``head``        ``vrd_action``
+hold FF, placed (ps)       -20.4           -16.1           -21.0           -20.3
+=========================  ==============  ==============  ==============  ==============
+
+Hold at placement is repaired after the clock tree and is not judged here.
+

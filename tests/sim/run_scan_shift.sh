@@ -3,8 +3,8 @@
 # made from the kit's Liberty functions. Passes only on a last line of SCAN SHIFT PASS.
 set -u
 cd "$(dirname "$0")/../.."
-netlist=${1:-build/flow2/stitch.v}
-chains=${2:-build/flow2/scan_chains.txt}
+netlist=${1:-build/flow/stitch.v}
+chains=${2:-build/flow/scan_chains.txt}
 out=${3:-build/sim/scan_shift}
 seed=${SCAN_SEED:-1}
 mkdir -p "$out"
