@@ -11,8 +11,8 @@ Block outline and pins
 ----------------------
 
 The block is one flat hard macro with 12 SRAMs inside. The outline is a
-1.5:1 rectangle, today 246.24 x 164.16 um (run r03), and is frozen with the
-RTL. Until then the top should plan on the specification's outline.
+1.5:1 rectangle of 252.72 x 168.48 um (42,578.3 um2), frozen with the RTL at
+commit bb82df4.
 
 =================================  ==========  =====  ==========================================
 Pins                               Edge        Layer  Position
@@ -70,6 +70,28 @@ interface note's Lookup section allows.
 Hand-off views
 --------------
 
-The routed views (GDS, LEF, Liberty, netlist, SPEF and the SDC for the top)
-are not built yet. The flow today ends at a global route after the first clock
-tree (run r05).
+``make views`` builds the views of the final database in ``build/flow/views/``
+and ``build/flow/final.gds``:
+
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+``final.gds``                  layout with the kit's cells merged, streamed
+                               with the platform's layer map
+``narew_acl.lef``              abstract, with the exact M7 shapes so that the
+                               reserved tracks stay open
+``narew_acl_SS.lib``,          timing models, one session a corner
+``narew_acl_FF.lib``
+``narew_acl.v``                netlist without physical cells
+``narew_acl_SS.spef``,         parasitics extracted by OpenRCX
+``narew_acl_FF.spef``
+``narew_acl_SS.sdc``,          constraints as applied, without the port
+``narew_acl_FF.sdc``           driving cell
+=============================  ==============================================
+
+The timing models carry no derate and no uncertainty. The top applies its own
+5% OCV, the 4% aging derate at SS and its uncertainty to the block, as it does
+to its own cells. The kit has one extraction rule file, so the two SPEF files
+are equal and the corners differ only in Liberty. The models are written from
+constraints without ``set_driving_cell``, because the model would otherwise
+count the port driver into every arc.

@@ -76,6 +76,39 @@ figure that the run did not produce.
      - 0
      - \-
      - \-
+   * - :doc:`r06_queue_ring`
+     - dd406cb
+     - 4
+     - placement
+     - 46,243
+     - -61.7
+     - -642.3
+     - -16.1
+     - \-
+     - \-
+     - 6,755
+   * - :doc:`r06_queue_ring` (r07)
+     - dd406cb and the hash of 8b0b27d
+     - 4
+     - placement
+     - 45,842
+     - -32.0
+     - -908.0
+     - -21.0
+     - \-
+     - \-
+     - 6,729
+   * - :doc:`r06_queue_ring` (r08)
+     - 8b0b27d
+     - 4
+     - placement
+     - 45,587
+     - -30.4
+     - -155.4
+     - -20.3
+     - \-
+     - \-
+     - 6,683
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

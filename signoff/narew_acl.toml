@@ -38,3 +38,25 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 module = "acl_reg_core"
 text = ["default: begin"]
 reason = "reset and every transition load one of the seven codes of state_t, so the eighth code that the default arm recovers from can only be a power-up value, before any input acts"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_level", "u_reg_core.done_level", "u_reg_core.irq_level"]
+reason = "request and done toggle levels of the register handshake and the interrupt level, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.pay_we", "u_bridge.pay_wdata", "u_bridge.pay_addr"]
+reason = "request payload, loaded in reg_clk before the request level toggles and held until done returns; the core copies it when the synchronized request level changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata_hold"]
+reason = "read data, held in core_clk from before the done level toggles until the next request; reg_clk copies it when the synchronized done level changes"
