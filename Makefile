@@ -113,6 +113,85 @@ $(BUILD)/groute.stamp: $(BUILD)/cts.odb flow/groute.tcl $(LIBRARY_SCRIPTS) $(FUN
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	$(call run_stage,flow/groute.tcl)
 
+# ROUTING AND FINISH
+.PHONY: route finish gds
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/route.stamp: $(BUILD)/groute.odb flow/route.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/groute.odb flow/route.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run_stage,flow/route.tcl)
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/route.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call run_stage,flow/finish.tcl)
+
+$(BUILD)/gds.stamp: $(BUILD)/final.odb flow/gds.py flow/settings.tcl FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py flow/settings.tcl)
+
+# The layer map is the one inside the platform's .lyt.
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	@echo "klayout flow/gds.py -> $(BUILD)/gds.log"
+	@NAREW_BUILD=$(BUILD) klayout -zz -r flow/gds.py > $(BUILD)/gds.log 2>&1 || \
+	    { tail -n 40 $(BUILD)/gds.log; exit 1; }
+	@test -s $@
+
+# HAND-OFF VIEWS
+# One session a corner, so that no view mixes corners. The SS session also writes
+# the abstract LEF and the netlist.
+.PHONY: views
+views: $(BUILD)/views/narew_acl_SS.lib $(BUILD)/views/narew_acl_FF.lib $(BUILD)/final.gds
+
+$(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
+	@echo "openroad flow/views.tcl ($*) -> $(BUILD)/views_$*.log"
+	@VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || \
+	    { tail -n 40 $(BUILD)/views_$*.log; exit 1; }
+
+# OWN CHECKS OF THE FINAL LAYOUT
+# What the sign-off command does not measure. Every check runs, and the target fails
+# when any of them fails.
+REPORT       := build/report
+DIE_AREA_UM2 := 42578.2656
+
+.PHONY: own-checks
+own-checks: $(BUILD)/final.odb
+	@mkdir -p $(REPORT)
+	@status=0; \
+	scripts/timing_report.sh $(BUILD)/final.odb $(REPORT) || status=1; \
+	scripts/clock_tree_check.sh $(BUILD)/final.odb $(REPORT)/clock_tree_check.log || status=1; \
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_slvt.tcl > $(REPORT)/slvt.log 2>&1 || status=1; \
+	grep -E '^(SLVT|PASS|FAIL)' $(REPORT)/slvt.log; \
+	CHECK_ODB=$(BUILD)/final.odb DIE_AREA_UM2=$(DIE_AREA_UM2) $(OPENROAD) scripts/check_outline.tcl > $(REPORT)/outline.log 2>&1 || status=1; \
+	grep -E '^(OUTLINE|PASS|FAIL)' $(REPORT)/outline.log; \
+	M7_CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_m7_routed.tcl > $(REPORT)/m7.log 2>&1 || status=1; \
+	grep -E '^(M7|PASS|FAIL)' $(REPORT)/m7.log; \
+	tests/sim/run_reset_4state.sh > $(REPORT)/reset_4state.log 2>&1 || status=1; \
+	grep -E 'RESET4' $(REPORT)/reset_4state.log; \
+	tests/sim/run_scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt > $(REPORT)/scan_shift.log 2>&1 || status=1; \
+	grep -E 'SCAN SHIFT' $(REPORT)/scan_shift.log || echo "FAIL scan shift simulation did not finish"; \
+	echo "own checks: $$( [ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# SIGN-OFF
+# From a clean checkout this rebuilds every result from the RTL to GDS and the views,
+# then runs the sign-off command in both modes at both corners and the own checks.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/narew_acl
+
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/narew_acl.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
+	    > build/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' build/signoff.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # CHECKS
 flow-checks: $(BUILD)/place.odb
 	@for mode in func shift; do \
