@@ -29,3 +29,39 @@ testbench ID check           bench built with PROFILES 8 against the      ``BENC
 
 The reset run was repeated with the committed RTL afterwards and printed
 ``RESET4 PASS``. The floorplan and flow checks pass on the database of r03.
+
+Checks of the layout after placement
+------------------------------------
+
+The checks written for the later stages were run the same way, on copies under
+``build/`` of the r05 and r09 databases. Each also fails on a missing
+database.
+
+===========================  ===========================================  ==============================================
+Check                        Bad input                                    Result
+===========================  ===========================================  ==============================================
+clock insertion and spread   stitched database before the tree            ``FAIL core_clk ... spread 3130.4 ps``, exit 1
+(``clock_tree_check.sh``)
+clock insertion and spread   r05 tree run with limits tightened to 50 ps  ``FAIL core_clk ... spread 55.8 ps``, exit 1
+                             and 300 ps by environment
+SLVT share                   placed database with 62% of the cells        ``FAIL SLVT 28711 of 45998 standard cells,
+(``check_slvt.tcl``)         swapped to SLVT                              62.42% against at most 28%``, exit 1
+SLVT share                   a cell with no threshold suffix              ``FAIL 1 standard cells have no ASAP7
+                                                                          threshold suffix``
+outline and utilization      starting utilization property of 0.55, a     ``FAIL starting utilization 55.00%``,
+(``check_outline.tcl``)      die stretched to 1.6:1, an expected die      ``FAIL die aspect ratio 1.6000``,
+                             area of 40,000 um2, an area of ``forty``     ``FAIL die area ... expected 40000``,
+                                                                          ``FAIL DIE_AREA_UM2 'forty' is not an area``
+M7 reservation on wires      global-routed database with one M7 wire      ``OFFENDER wire m7_probe on reserved track
+(``check_m7_routed.tcl``)    added on reserved track 3000                 3000``, ``FAIL 1 M7 shapes on reserved
+                                                                          tracks``, exit 1
+M7 reservation on wires      the reserved phase shifted by one            the VSS straps listed as offenders, exit 1
+hand-off views               a copy of the views script without           ``FAIL .../narew_acl_FF.sdc was not written or
+(``flow/views.tcl``)         ``write_sdc``; a database with a 1 um M7     is empty``; ``FAIL M7 rectangle ... lies
+                             obstruction                                  within 0.048 um of the reserved track``
+scan shift simulation        stitched r05 netlist with flops 10 and 20    12 mismatches, ``SCAN SHIFT FAIL`` (r05)
+                             of chain 0 swapped
+===========================  ===========================================  ==============================================
+
+The M7 check also fails on a database that has no signal wire on M7, so it
+cannot pass on a layout that was never routed.

@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, and the interface note defines reg_addr as a byte address whose bits 1:0 are ignored"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "acl_reg_core"
