@@ -690,6 +690,23 @@ repair at placement adds about a fifth to the synthesized count. The first
 full run checks the allowances, and ``PROFILES`` is corrected once if the
 routed count is off.
 
+The full run r10 on the frozen RTL checked the projection. After the clock
+tree and hold repair it has 57,937 instances with macros and taps, which is
+51,873 without the 12 macros and 6,052 taps, against the projected 55,498.
+Placement gave 46,095 cells, the tree and its gate trunk about 1,500 and hold
+repair 4,261 buffers, fewer than the 9,000 allowed. The projection was
+7% high, and ``PROFILES`` stays at 4, the accepted setting nearest 50,000 (3
+would leave the accepted range).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bb82df4. Its last changes before the freeze came
+from placement reports (runs r06 to r08, the verdict queue and the stage-1
+hash) and from mutant survivors (testbench only). A later RTL change needs a
+reason from a report, a review or a failing test, and is made as an ECO patch
+on the frozen design.
+
 Verification
 ------------
 

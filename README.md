@@ -12,37 +12,38 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Placed design of run r03 (commit bc707f6): the eight rule SRAMs along the
+*Placed design of run r03 (commit bc707f6), before the outline was frozen: the eight rule SRAMs along the
 north edge, the four counter banks in the south row, flip-flops coloured by
 unit (blue stage 1, green stage 2, orange crossbar and metadata ring, red
 counters, purple register port, cyan issue and verdict queue) and the rest of
 the logic in grey. Made by `make picture`.*
 
-**Status: not signed off.** The design is placed at full size and meets setup
-at SS with ideal clocks. The scan chains are stitched and a first clock tree
-and global route exist, but the tree misses its skew and insertion limits and
-setup misses by 36 ps after global route. Detailed routing, GDS and the whole
-sign-off run are not built yet, and the RTL is not frozen.
+**Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
+outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
+report, a review or a failing test. The frozen design is placed, scan-stitched, clock-tree
+built and globally routed with setup and hold met at SS and hold 6.8 ps short
+at FF (run r10). Detailed routing, GDS and the whole sign-off run are under
+way; every target that is not met stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit 0c593bb |
-| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit 0c593bb |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.4 ps placed with ideal clocks; -36.1 ps after the tree and global route | r03, r05 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +16.2 ps at SS, +1.1 ps at FF after the tree and global route | r05 |
-| Maximum transition | 90 ps data, 50 ps clock | no data violation after placement; clock not built | r03 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 143 ps and 428 ps on the first tree (missed) | r05 |
-| Clock-tree wire on M6 and M7 | at least 90% | not measured on routed wires (65.8% of global-route guides) | r05 |
-| SLVT share of cells | at most 28% | 4.1% | r03 |
-| Outline | 1.5:1 from 50% utilization | 246.24 x 164.16 um, 50.47% | r03 (not frozen) |
-| Placed instances | about 50,000 | 45,998 placed, 52,489 after the tree and hold repair | r01, r03, r05 |
+| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit bb82df4 |
+| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +31.1 ps after the tree and global route | r10 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +5.8 ps at SS, -6.8 ps at FF after global route | r10 |
+| Maximum transition | 90 ps data, 50 ps clock | 56 clock loads over 50 ps (worst 71.7 ps) | r10 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 58.6 ps and 277.4 to 336.0 ps | r10 |
+| Clock-tree wire on M6 and M7 | at least 90% | not measured on routed wires (66.8% of global-route guides) | r10 |
+| SLVT share of cells | at most 28% | 4.0% placed | r09 |
+| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09 |
+| Placed instances | about 50,000 | 51,873 after the tree and hold repair, taps and macros excluded | r10 |
 | Static IR drop per rail | at most 2% | not measured | open |
-| Every third M7 track free | no shape near a reserved track | held on the placed grid | r03, `make floorplan-check` |
-| Global-route overflow | none | 0 | r03 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI, commit 0c593bb |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | CI, commit 9839d47 |
+| Every third M7 track free | no shape near a reserved track | held on the placed grid | r09, `make floorplan-check` |
+| Global-route overflow | none | 0 | r10 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | commit bb82df4 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | commit bb82df4 |
 
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
@@ -73,13 +74,23 @@ The project needs, as installed on the build machine:
 7. `make floorplan-check` (utilization, outline, macro rows and orientation,
    halos, pin sides, routing layers, the M7 reservation, scan flops)
 
-It ends with a line `ci: N passed, N failed`. The stages of the flow are also
-targets of their own (`synth`, `floorplan`, `pdn`, `scan`, `place`, and after
-CI's reach `stitch`, `cts` and `groute`, with `scan-sim` for the shift
-simulation and `scripts/timing_report.sh` for aged and fresh timing), each
-saving a database in `build/flow/` and rerun only when the content of its
-inputs changes. `NUM_CORES` pins the thread count (8 by default), so a run
-repeats exactly. `build/` may be a link to a larger disk.
+It ends with a line `ci: N passed, N failed`.
+
+The stages of the flow are targets of their own (`synth`, `floorplan`, `pdn`,
+`scan`, `place`, then `stitch`, `cts`, `groute`, `route`, `finish` and `gds`),
+each saving a database in `build/flow/` and rerun only when the content of its
+inputs changes. `make views` writes the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF and SDC, see `doc/integration.rst`). `make own-checks` runs the
+project's checks of the final layout: aged timing at SS and fresh timing at FF
+with the clock layer share (`scripts/timing_report.sh`, the deliverable
+report), clock insertion and spread, SLVT share, outline and utilization, the
+M7 reservation on the routed wires, the four-state reset run and the scan
+shift simulation of the final netlist. `make signoff` builds everything up to
+the views, runs `signoff run signoff/narew_acl.toml` in both modes at both
+corners and then the own checks; `RECORD=1` writes its figures to
+`runs/signoff.csv`. It takes hours and runs outside CI. `NUM_CORES` pins the
+thread count (8 by default), so a run repeats exactly. `build/` may be a link
+to a larger disk.
 
 ## Contents
 
@@ -89,10 +100,10 @@ repeats exactly. `build/` may be a link to a larger disk.
 | `tb/` | self-checking testbench and the project's SRAM models |
 | `model/` | Python reference model, rule placement and case generator |
 | `tests/cases/` | test inputs generated by `model/gen_cases.py` |
-| `tests/sim/` | the four-state reset run |
+| `tests/sim/` | the four-state reset run and the scan shift simulation |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | CI driver, flow and floorplan checks, layout picture |
+| `scripts/` | CI driver, timing report, flow, floorplan, clock, SLVT, outline and M7 checks, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface note, design review, integration notes, pictures |
 | `runs/` | table of runs and their records |
