@@ -42,7 +42,8 @@ and moderate where it fails only in a corner case or costs size or margin.
      - serious
      - The inputs are captured in reg_clk flip-flops at the north edge, and
        the registered request is synchronized.
-     - sign-off checks sdc, constrained and crossings
+     - sign-off checks sdc (``--early``, r09) and crossings (stitched
+       netlist, r09); constrained open until the full sign-off run
    * - DR-4
      - A core reset during the acknowledge cleared done and the read data
        while the reg_clk side was still capturing them. A read was
@@ -66,7 +67,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The OR is registered in a core_clk flip-flop ahead of the
        synchronizer.
-     - sign-off check crossings, bench run errors
+     - sign-off check crossings (stitched netlist, r09), bench run errors
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
@@ -108,15 +109,17 @@ and moderate where it fails only in a corner case or costs size or margin.
        profile is measured at 4 and 12, and the first full run checks the
        projection before RTL freeze.
      - run records r01 to r03 (syntheses at 4, 8 and 12, placements at 8
-       and 4, PROFILES set to 4); open for the check at the first full run
+       and 4, PROFILES set to 4); checked on r10, 51,873 instances after
+       the tree and hold repair against 55,498 projected, PROFILES stays 4
    * - DR-12
      - The north row with the counter banks as a 2 x 2 block beside it fit the
        width only with 2 um halos, not with the default 10 um.
      - moderate
      - The counter banks form a south row of two facing pairs. Halos and
        channels are fixed before RTL freeze.
-     - floorplan check in CI (``make floorplan-check``), placement run r03;
-       sign-off check macros open until the first full run
+     - floorplan check in CI (``make floorplan-check``), placement runs r03
+       and r09 on the frozen outline; sign-off check macros open until the
+       full sign-off run
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -124,8 +127,9 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - Double spacing on M6 only, default width on free M7 tracks, and no
        power via on the trunks' track groups.
-     - M7 reservation in the floorplan check on the placed grid (r03); open
-       for the routed design, the clock tree and the clock layer report
+     - M7 reservation in the floorplan check on the placed grid (r09); the
+       trunk rule is on the 555 nets above the leaf buffers (r10); open
+       for the routed design and the clock layer report
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and
