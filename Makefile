@@ -223,7 +223,7 @@ scan-sim: $(BUILD)/stitch.odb
 	tests/sim/run_scan_shift.sh $(BUILD)/stitch.v $(BUILD)/scan_chains.txt
 
 # LAYOUT PICTURE
-# Regenerates the README's picture from the placed database.
-picture: $(BUILD)/place.odb
-	PICTURE_ODB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place.boxes $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/picture.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.boxes doc/images/narew_acl_place.png 720
+# Regenerates the README's picture from the final database.
+picture: $(BUILD)/final.odb
+	PICTURE_ODB=$(BUILD)/final.odb PICTURE_BOXES=$(BUILD)/final.boxes $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.boxes doc/images/narew_acl_place.png 720

@@ -12,11 +12,11 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Placed design of run r03 (commit bc707f6), before the outline was frozen: the eight rule SRAMs along the
-north edge, the four counter banks in the south row, flip-flops coloured by
-unit (blue stage 1, green stage 2, orange crossbar and metadata ring, red
-counters, purple register port, cyan issue and verdict queue) and the rest of
-the logic in grey. Made by `make picture`.*
+*Final database of run r10 (commit e3a0b12): the eight rule SRAMs along the
+north edge in facing pairs, the four counter banks in the south row, cells
+coloured by unit (blue stage 1, green stage 2, orange crossbar and metadata
+ring, red counters, purple register port, cyan issue and verdict queue) and
+buffers and other logic in grey. Made by `make picture`.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
