@@ -3,7 +3,10 @@ Narew-ACL runs
 
 Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
-clocks, and hold at FF with fresh derates, until a clock tree exists. Cells
+clocks, and hold at FF with fresh derates, until a clock tree exists. After
+the tree it uses propagated clocks and global-route parasitics, and r10's
+figures come from the sign-off run on extracted parasitics. DRC for r10 is
+the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
 
@@ -109,6 +112,28 @@ figure that the run did not produce.
      - \-
      - \-
      - 6,683
+   * - :doc:`r09_frozen_layout` (r09)
+     - 9c5f991
+     - 4
+     - global route (clock tree)
+     - 54,317
+     - -20.4
+     - -208.5
+     - -7.3
+     - 0
+     - \-
+     - \-
+   * - :doc:`r09_frozen_layout` (r10)
+     - e3a0b12
+     - 4
+     - GDS and sign-off
+     - 51,873
+     - +11.8
+     - 0
+     - -4.5
+     - 0
+     - 4,813
+     - 7,468
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

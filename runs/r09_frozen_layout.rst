@@ -78,3 +78,99 @@ length registers of neighbouring issue slots.
 A first detailed route of r09 on 8 threads, capped at nine passes, was stopped
 in its third pass (30,945 markers after pass 0, 12,501 after pass 1), in favour
 of routing r10.
+
+Detailed route and sign-off of r10
+----------------------------------
+
+r10 was routed on 12 threads with the router capped at seven passes
+(``ROUTE_END_ITERATION=6``), because an uncapped route of this design was not
+converging in the time left: the r05 trial needed 30 to 38 minutes a pass on
+6 threads and still had about 11,500 markers after its fourth.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30672.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 11810.     (pass 1)
+   [INFO DRT-0199]   Number of violations = 11655.     (pass 2)
+   [INFO DRT-0199]   Number of violations = 7041.      (pass 3)
+   [INFO DRT-0199]   Number of violations = 5884.      (pass 4)
+   [INFO DRT-0199]   Number of violations = 5363.      (pass 5)
+   [INFO DRT-0199]   Number of violations = 4813.      (pass 6)
+   ROUTE DRC 4813 violations, antenna 0 nets, 0 unrouted nets
+
+The finish stage placed fillers (no decap) and wrote the final database, DEF,
+netlists and GDS (635,598 instances with fill, 682,795 via instances in the
+GDS). ``signoff run signoff/narew_acl.toml -j 10 --record`` then ran every
+check on it in both modes at the SS, TT and FF corners, in 30 minutes. Its
+verdict was SIGNOFF FAIL:
+
+=============  ==========================================================
+Check          Result
+=============  ==========================================================
+passed         lock, size, design, bench, coverage, mutants, goals,
+               exceptions, constrained, sdc, and, with pending rows that
+               no longer applied, gatesim, equiv, rtl, structure,
+               crossings, placement, macros, grid, antenna (no rules in
+               the kit), corners, parasitics, clocks
+routing        4 of 33 items pass; end-of-line keep-out on M2 to M4 (840,
+               502, 579), cut spacing on V3 and V4 (175, 97) and shorts
+drc            8 rules beyond a stock block's, in 89 of 442 windows
+               (M4.S.2 136, M4.AUX.3 34, V4.S 33)
+lvs            75 shorts, VDD to VSS among them
+slack          setup +11.8 ps; hold at FF -4.5 ps on 10 endpoints
+               (-16.6 ps), scan paths between queue ring flops
+electrical     142 data pins over 90 ps at SS (worst 112.8 ps)
+power, ir      the workload ran its table loading at a 2.53 ns register
+               clock, faster than signed off; passed when run again with
+               the loading at 10.07 ns: 100.4 mW (86.1 mW in the macros'
+               models), static drop 1.77% (12.4 mV)
+record         first recording of ``runs/signoff.csv``
+=============  ==========================================================
+
+The routing and DRC markers sit in the band at y 70 to 76 um across the
+stage-2 compare and crossbar logic. The layout picture shows why: placement
+packed the logic into a dense band below the north row and left wide empty
+areas on the west and east sides, so pin access on M2 to M4 is crowded there.
+The next run should spread the cells (a lower placement density and cell
+padding in detailed placement), which the router needs more than further
+passes.
+
+Own checks on the final database
+--------------------------------
+
+=========================  ===================================================
+Check                      Result on the final database of r10
+=========================  ===================================================
+clock insertion, spread    PASS: core_clk 192.1 to 260.1 ps, spread 67.9 ps,
+(extracted)                transition at most 32.6 ps; reg_clk 90.3 to
+                           92.5 ps, spread 2.2 ps
+SLVT share                 PASS: 1,903 of 51,873 cells, 3.67%
+outline and utilization    PASS: ratio 1.5000, 50.22% at the floorplan, die
+                           42,578.2656 um2
+M7 reservation on wires    PASS: 0 offenders among 1,112 wires, 2,246 vias,
+                           184 power wires and 7,176 power vias on M7
+scan shift, final netlist  PASS: 8 chains, 7,399 flops, 127,745 checks
+four-state reset run       PASS
+timing report, SS aged     FAIL: setup +103.7 ps, hold -24.4 ps (-338.4 ps)
+timing report, FF fresh    FAIL: setup +292.7 ps, hold -29.9 ps (-1,277 ps)
+clock layer share          FAIL: 87.8% of 7,447.5 um of trunk wire on M6 and
+                           M7 (3,483.3 and 3,056.0 um), 908 um on M2 to M5
+=========================  ===================================================
+
+The timing report's worst hold paths end at the counter macros' write enable
+and data pins, with the macros' 50 ps hold time, and its worst setup path is
+``vrd_ready`` into the issue credits. Sign-off reads hold met at SS, -4.5 ps
+at FF on scan paths, and setup +11.8 ps. The two differ by about 25 ps at the
+macro pins, and the cause was not found in this run, so sign-off's figures
+stand and the report stays listed as a miss. Its clock layer share had never
+run on routed wires: the wire decoder returns its opcodes as numbers, and the
+script compared them with names and never left its loop. That is fixed.
+
+The scan shift simulation first failed to compile on the final netlist,
+because the clock tree stage sizes clock gates to ICGx4 and ICGx5 and the
+simulation's gate model had only ICGx1. The model now covers the drives up
+to x5.
+
+The placement estimate had given 277 to 336 ps for core_clk with the clock
+wire taken as M5. The extracted tree is about 80 ps faster, since the trunks
+run on M6 and M7.

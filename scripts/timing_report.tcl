@@ -25,7 +25,6 @@ set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$ins
 if {$tree_buffers > 0} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/narew_acl_func.sdc
 source $platform_dir/setRC.tcl
 
 set routed_nets 0
@@ -44,6 +43,10 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+
+# The port budgets count from the mean clock arrival, so the constraints are read
+# once the parasitics are in place.
+read_sdc constraints/narew_acl_func.sdc
 
 # TIMING
 set aging [expr {$corner eq "SS" ? "aged" : "fresh"}]
@@ -96,18 +99,19 @@ if {$corner eq "SS"} {
         $decoder begin $wire
         set layer ""
         set last {}
-        while {[set op [$decoder next]] ne "END_DECODE"} {
-            if {$op in {PATH JUNCTION SHORT VWIRE}} {
+        # The decoder returns its opcodes as the numbers of odb's enum.
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
                 set layer [[$decoder getLayer] getName]
                 set last {}
-            } elseif {$op eq "POINT" || $op eq "POINT_EXT"} {
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
                 set point [lrange [$decoder getPoint] 0 1]
                 if {[llength $last]} {
                     set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / $units}]
                     set layer_length($layer) [expr {[info exists layer_length($layer)] ? $layer_length($layer) + $length : $length}]
                 }
                 set last $point
-            } elseif {$op eq "VIA" || $op eq "TECH_VIA"} {
+            } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
                 set layer [[$decoder getLayer] getName]
             }
         }

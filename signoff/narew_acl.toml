@@ -33,6 +33,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# POWER
+# The workload normally loads its tables with a fast register clock. For power it loads
+# them at the register clock's own period, and power is taken over the window of
+# sustained headers that the run marks.
+[power]
+workload = "test=workload +setup_reg_period_ns=10.07"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

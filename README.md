@@ -20,10 +20,13 @@ buffers and other logic in grey. Made by `make picture`.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
-report, a review or a failing test. The frozen design is placed, scan-stitched, clock-tree
-built and globally routed with setup and hold met at SS and hold 6.8 ps short
-at FF (run r10). Detailed routing, GDS and the whole sign-off run are under
-way; every target that is not met stands in `signoff/pending` with its figure.
+report, a review or a failing test. The first full run of the frozen design
+(r10) went from the RTL to GDS, and the sign-off command ran every check on it
+in both modes at all corners. Function, equivalence, crossings, constraints,
+clocks, placement, macros, the power grid, power and IR drop passed. The
+detailed route was capped at seven passes and left 4,813 markers, which fail
+routing, DRC and LVS, and hold at FF misses by 4.5 ps on scan paths. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -31,19 +34,20 @@ way; every target that is not met stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit bb82df4 |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +31.1 ps after the tree and global route | r10 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +5.8 ps at SS, -6.8 ps at FF after global route | r10 |
-| Maximum transition | 90 ps data, 50 ps clock | 56 clock loads over 50 ps (worst 71.7 ps) | r10 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 58.6 ps and 277.4 to 336.0 ps | r10 |
-| Clock-tree wire on M6 and M7 | at least 90% | not measured on routed wires (66.8% of global-route guides) | r10 |
-| SLVT share of cells | at most 28% | 4.0% placed | r09 |
-| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09 |
-| Placed instances | about 50,000 | 51,873 after the tree and hold repair, taps and macros excluded | r10 |
-| Static IR drop per rail | at most 2% | not measured | open |
-| Every third M7 track free | no shape near a reserved track | held on the placed grid | r09, `make floorplan-check` |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +11.8 ps | sign-off, r10 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | met at SS; -4.5 ps at FF on 10 scan endpoints (missed) | sign-off, r10 |
+| Maximum transition | 90 ps data, 50 ps clock | 142 data pins over at SS, worst 112.8 ps (missed); clock at most 32.6 ps | sign-off and clock check, r10 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 67.9 ps and 192.1 to 260.1 ps, extracted | clock check, r10 |
+| Clock-tree wire on M6 and M7 | at least 90% | 87.8% of 7,447.5 um (missed) | `scripts/timing_report.sh`, r10 |
+| SLVT share of cells | at most 28% | 3.67% | r10 |
+| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09, r10 |
+| Placed instances | about 50,000 | 51,873, taps, fill and macros excluded | r10 |
+| Static IR drop per rail | at most 2% | 1.77% (12.4 mV) at 100.4 mW | sign-off, r10 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout | M7 check, r10 |
+| Routing and DRC | no marker | 4,813 router markers, 8 DRC rules beyond a stock block's (missed) | sign-off, r10 |
 | Global-route overflow | none | 0 | r10 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | commit bb82df4 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | commit bb82df4 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r10 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r10 |
 
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
