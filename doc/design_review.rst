@@ -42,8 +42,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - serious
      - The inputs are captured in reg_clk flip-flops at the north edge, and
        the registered request is synchronized.
-     - sign-off checks sdc (``--early``, r09) and crossings (stitched
-       netlist, r09); constrained open until the full sign-off run
+     - sign-off checks sdc, constrained and crossings (r10)
    * - DR-4
      - A core reset during the acknowledge cleared done and the read data
        while the reg_clk side was still capturing them. A read was
@@ -67,7 +66,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The OR is registered in a core_clk flip-flop ahead of the
        synchronizer.
-     - sign-off check crossings (stitched netlist, r09), bench run errors
+     - sign-off check crossings (r10), bench run errors
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
@@ -117,9 +116,8 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The counter banks form a south row of two facing pairs. Halos and
        channels are fixed before RTL freeze.
-     - floorplan check in CI (``make floorplan-check``), placement runs r03
-       and r09 on the frozen outline; sign-off check macros open until the
-       full sign-off run
+     - floorplan check in CI (``make floorplan-check``), sign-off checks
+       macros and placement on the frozen outline (r10)
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -127,9 +125,9 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - Double spacing on M6 only, default width on free M7 tracks, and no
        power via on the trunks' track groups.
-     - M7 reservation in the floorplan check on the placed grid (r09); the
-       trunk rule is on the 555 nets above the leaf buffers (r10); open
-       for the routed design and the clock layer report
+     - M7 check on the routed layout of r10 (no shape near a reserved
+       track); the trunk rule is on the 555 nets above the leaf buffers;
+       the clock layer share is 87.8% (r10), still short of 90%
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and

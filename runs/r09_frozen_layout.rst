@@ -98,7 +98,10 @@ converging in the time left: the r05 trial needed 30 to 38 minutes a pass on
    [INFO DRT-0199]   Number of violations = 4813.      (pass 6)
    ROUTE DRC 4813 violations, antenna 0 nets, 0 unrouted nets
 
-The finish stage placed fillers (no decap) and wrote the final database, DEF,
+The stages ran by their make targets in one build folder, each from the
+database of the one before. The whole ``make signoff`` from a clean checkout,
+in one command, was not run in this session. The finish stage placed fillers
+(no decap) and wrote the final database, DEF,
 netlists and GDS (635,598 instances with fill, 682,795 via instances in the
 GDS). ``signoff run signoff/narew_acl.toml -j 10 --record`` then ran every
 check on it in both modes at the SS, TT and FF corners, in 30 minutes. Its
