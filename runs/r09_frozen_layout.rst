@@ -174,6 +174,11 @@ because the clock tree stage sizes clock gates to ICGx4 and ICGx5 and the
 simulation's gate model had only ICGx1. The model now covers the drives up
 to x5.
 
+``make views`` then wrote the hand-off views of r10's final database, one
+corner a session: the abstract LEF with the exact M7 shapes (2.8 MB), the
+netlist, Liberty, SPEF and SDC for SS and FF. The two SPEF files are equal,
+since the kit has one extraction rule file.
+
 The placement estimate had given 277 to 336 ps for core_clk with the clock
 wire taken as M5. The extracted tree is about 80 ps faster, since the trunks
 run on M6 and M7.

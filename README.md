@@ -61,6 +61,7 @@ The project needs, as installed on the build machine:
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
   `read_slang`, and OpenROAD.
 - Verilator and Icarus Verilog.
+- KLayout (`klayout`) for the GDS, with the platform's layer map.
 - Python 3 with pytest, and a Python with the `klayout` module
   (`$PYTHON_EXE`) for the layout picture.
 
