@@ -146,3 +146,7 @@ over the aim of 20 minutes, mostly for synthesis and timing-driven placement.
 
 A second run on commit fd14470, with coverage added to the function checks,
 passed all seven steps in 23 minutes (function checks 201 s, flow 843 s).
+
+A third run, on a clean clone of commit dd46d5a (frozen RTL and outline,
+powerup bench run added), passed all seven steps in 27 minutes (function
+checks 207 s, flow 1,031 s, flow checks 279 s, ``signoff --early`` 97 s).
