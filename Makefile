@@ -30,10 +30,11 @@ flow-ci: place
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sha256 of its inputs changes, so that make's
-# date test follows content. Arguments: files, then any settings that are not files.
+# date test follows content. Paths are written relative to the checkout, so that a copy
+# of the build folder in another checkout is not redone. Arguments: files, then any settings that are not files.
 define stamp
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's| $(CURDIR)/| |'; echo 'settings: $(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -114,8 +115,9 @@ $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	$(call run_stage,flow/groute.tcl)
 
 # ROUTING AND FINISH
-.PHONY: route finish gds
+.PHONY: route eco finish gds
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -125,8 +127,16 @@ $(BUILD)/route.stamp: $(BUILD)/groute.odb flow/route.tcl $(LIBRARY_SCRIPTS) $(FU
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,flow/route.tcl)
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD)/route.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+# ENGINEERING CHANGE
+# Slew and hold repair on the extracted routed design, then an incremental route.
+$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call run_stage,flow/eco.tcl)
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run_stage,flow/finish.tcl)

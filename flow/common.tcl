@@ -55,9 +55,25 @@ proc load_stage {odb} {
         }
     }
     read_db $odb
+    set_legalize_padding
     set ::env(SIGNOFF_ROLE) slow
     read_sdc constraints/narew_acl_func.sdc
     source $platform_dir/setRC.tcl
+}
+
+# Padding of every detailed placement in a session, so that no stage packs cells closer
+# than placement left them.
+proc set_legalize_padding {} {
+    global legalize_padding
+    set_placement_padding -global -left $legalize_padding -right $legalize_padding
+}
+
+# Global-route capacity kept back on each layer.
+proc set_route_adjustment {} {
+    global route_adjustment
+    foreach {layer share} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
 }
 
 # Supply pins of every cell, new ones too, on VDD and VSS.

@@ -1,7 +1,7 @@
 source flow/common.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
-load_stage $build_dir/route.odb
+load_stage $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # FILLER CELLS

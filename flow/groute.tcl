@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # The clock layer range binds only the trunk nets above the leaf buffers, which keep
 # their M6 rule from the tree stage. Leaf nets route as signals.
 set_routing_layers -signal $signal_layers -clock M6-M7
+set_route_adjustment
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 write_stage groute
 write_guides $build_dir/groute.guide

@@ -35,11 +35,12 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # DETAILED PLACEMENT
 # Legalizing moves cells and lengthens some of the repaired nets, so the few that then
-# break a limit are repaired again and legalized in place.
+# break a limit are repaired again and legalized once more. An incremental pass left
+# cells inside their neighbours' padding.
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-detailed_placement -incremental
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

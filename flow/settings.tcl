@@ -26,6 +26,11 @@ set pin_edge_clearance 2.0                     ;# from a corner or a macro edge
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Share of each layer's tracks that the global router keeps back for pin access and
+# vias. With none (r10), global routing saw 24% use of M2 and no overflow, while the
+# detailed router met 30,672 markers after its first pass, most on M2 to M4, and left
+# M5 at 2% of the wire. The platform's flow keeps back 0.5 on every layer.
+set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set top_signal_layer M7
 
 # M7 RESERVATION
@@ -47,8 +52,13 @@ set cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
-set place_density 0.60
+# r10 packed the logic at 0.60 into less than half of the free core, and the tree, hold
+# and repair cells then filled that band to about 70%; its detailed route did not converge
+# there. The cells take about 30% of the free core after the tree, so 0.42 keeps the
+# band near 50% once they have grown.
+set place_density 0.42
 set place_padding 1                            ;# sites on each side of a cell in global placement
+set legalize_padding 1                         ;# sites on each side in detailed placement, every stage
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 set repair_margin 15                           ;# percent of the slew and capacitance limits
 set port_buffer BUFx4_ASAP7_75t_L

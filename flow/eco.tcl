@@ -1,0 +1,133 @@
+source flow/common.tcl
+set_thread_count $thread_count
+set ::clock_tree_built 1
+load_stage $build_dir/route.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock M6-M7
+set_route_adjustment
+set_dont_use $place_dont_use
+
+# ENGINEERING CHANGE ON THE ROUTED DESIGN
+# The last slew and hold misses are repaired on the extracted wires, where the estimates
+# of the earlier stages no longer hold. Only new and resized cells move, and only the
+# nets whose pins were added, moved or resized are routed again.
+
+proc report_to {file script} {
+    global build_dir
+    sta::redirect_file_begin $build_dir/$file
+    uplevel 1 $script
+    sta::redirect_file_end
+    puts "REPORT $build_dir/$file"
+}
+
+proc slack_summary {label scene direction} {
+    set scene [sta::find_scene $scene]
+    return "$label [sta::format_time [sta::worst_slack_scene $scene $direction] 1] ps worst,\
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $direction] 1] ps total"
+}
+
+proc slew_violations {} {
+    return [sta::max_slew_violation_count]
+}
+
+proc extract {} {
+    global platform_dir build_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_extracted.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/eco_extracted.spef
+    }
+}
+
+# Master and location of every instance, to find what the repairs touched.
+proc instance_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+extract
+puts "ECO BEFORE: [slack_summary {SETUP SS} SS max]; [slack_summary {HOLD FF} FF min];\
+    [slew_violations] slew violations"
+
+set before [instance_state $block]
+global_route -start_incremental
+
+# ELECTRICAL REPAIR
+# A smaller margin than the earlier stages: these wires are extracted, not estimated.
+repair_design -slew_margin 5 -cap_margin 5
+
+# HOLD REPAIR
+# The scan enable is left free, so that shift paths are repaired too; setup is protected
+# by repair_timing itself.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# LEGALIZATION
+# Cells that the repairs did not touch are locked, so that only new and resized cells move.
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend touched $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+foreach inst $touched {
+    dpl::set_padding_inst $inst $legalize_padding $legalize_padding
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, moved or resized lose their wires and are routed again.
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[info exists destroyed($net)]} continue
+        set destroyed($net) 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "ECO [llength $touched] new or resized cells, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+connect_supplies
+write_stage eco
+
+# FIGURES
+if {![file exists $build_dir/eco_drc.rpt]} {
+    error "no DRC report from the router"
+}
+set report [open $build_dir/eco_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "ECO DRC $drc_count violations"
+
+extract
+puts "ECO AFTER: [slack_summary {SETUP SS} SS max]; [slack_summary {HOLD FF} FF min];\
+    [slew_violations] slew violations"
+report_to eco_slew_ss.rpt {
+    report_check_types -max_slew -max_capacitance -violators
+}
