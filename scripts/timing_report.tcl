@@ -4,6 +4,7 @@ source flow/common.tcl
 
 set database $::env(REPORT_ODB)
 set corner $::env(REPORT_CORNER)
+set out $::env(REPORT_OUT)
 set failures 0
 if {![file isfile $database]} {
     puts "FAIL missing database $database"
@@ -33,20 +34,87 @@ foreach net [$block getNets] {
         incr routed_nets
     }
 }
+
+# PARASITICS
+# The timer takes extracted parasitics only from a SPEF. After extract_parasitics alone
+# every net is unannotated and no wire is timed, so a routed database is extracted to a
+# file for this corner and read back.
+set spef ""
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
-    read_spef $::env(REPORT_SPEF)
-    set parasitics "extracted ($::env(REPORT_SPEF))"
+    set spef $::env(REPORT_SPEF)
+    if {![file isfile $spef]} {
+        puts "FAIL missing parasitics $spef"
+        exit 1
+    }
+    set parasitics "extracted ($spef)"
 } elseif {$routed_nets > 0} {
+    set spef $out/parasitics_$corner.spef
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
     set parasitics "extracted by OpenRCX"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+if {$spef ne ""} {
+    read_spef $spef
+}
 
 # The port budgets count from the mean clock arrival, so the constraints are read
-# once the parasitics are in place.
+# once the parasitics are in place. The SPEF is then read again, because the timer
+# keeps the reduced net models from before the constraints' loads and drivers.
 read_sdc constraints/narew_acl_func.sdc
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Recovery, removal and clock gating checks count, as in signoff.
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# ANNOTATION
+# Every routed net must carry parasitics. A driver may stay bare only on a net without wire.
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        puts "FAIL parasitic annotation report not understood"
+        exit 1
+    }
+    if {$partial > 0} {
+        puts "FAIL $partial drivers with part of their loads without parasitics"
+        exit 1
+    }
+    set bare_routed {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set term [$block findBTerm $name]
+        if {$term eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> instance pin_name] && [set inst [$block findInst $instance]] ne "NULL"} {
+            set term [$inst findITerm $pin_name]
+        }
+        if {$term eq "NULL"} {
+            puts "FAIL parasitic annotation line not understood: $line"
+            exit 1
+        }
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+            lappend bare_routed $name
+        } else {
+            puts "PARASITICS bare driver $name on [$net getName], a net without wire"
+        }
+    }
+    if {[llength $bare_routed]} {
+        puts "FAIL [llength $bare_routed] drivers of routed nets without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
+        exit 1
+    }
+    append parasitics ", $unannotated drivers bare on nets without wire"
+}
 
 # TIMING
 set aging [expr {$corner eq "SS" ? "aged" : "fresh"}]
