@@ -158,11 +158,12 @@ foreach chain $chains {
 }
 
 # REPAIR AND LEGALIZE
-# The port nets reach the chains' first and last flops across the core.
+# The port nets reach the chains' first and last flops across the core. An incremental
+# legalization left cells inside their neighbours' padding, so both passes are full.
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-detailed_placement -incremental
+detailed_placement
 check_placement -verbose
 
 connect_supplies
