@@ -648,10 +648,11 @@ report_clock_skew -scenes SS -digits 1
 # TIMING REPAIR
 # The macros' 50 ps of hold is their Liberty's hold time, so it needs no margin here.
 # Setup is repaired in functional mode only. For hold, the scan enable is left free
-# again, so that the shift paths are repaired too.
+# again, so that the shift paths are repaired too. r10 lost 27 ps of setup from this
+# stage's estimate to the extracted routed design, so setup keeps a margin here.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup
+repair_timing -setup -setup_margin 25
 unset_case_analysis [get_ports $scan_enable_port]
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5

@@ -8,7 +8,7 @@ set_route_adjustment
 set_dont_use $place_dont_use
 
 # ENGINEERING CHANGE ON THE ROUTED DESIGN
-# The last slew and hold misses are repaired on the extracted wires, where the estimates
+# The last slew, setup and hold misses are repaired on the extracted wires, where the estimates
 # of the earlier stages no longer hold. Only new and resized cells move, and only the
 # nets whose pins were added, moved or resized are routed again.
 
@@ -59,6 +59,10 @@ global_route -start_incremental
 # ELECTRICAL REPAIR
 # A smaller margin than the earlier stages: these wires are extracted, not estimated.
 repair_design -slew_margin 5 -cap_margin 5
+
+# SETUP REPAIR
+# Functional mode only, as in the tree stage.
+repair_timing -setup -setup_margin 3
 
 # HOLD REPAIR
 # The scan enable is left free, so that shift paths are repaired too; setup is protected

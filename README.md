@@ -82,9 +82,10 @@ The project needs, as installed on the build machine:
 It ends with a line `ci: N passed, N failed`.
 
 The stages of the flow are targets of their own (`synth`, `floorplan`, `pdn`,
-`scan`, `place`, then `stitch`, `cts`, `groute`, `route`, `finish` and `gds`),
-each saving a database in `build/flow/` and rerun only when the content of its
-inputs changes. `make views` writes the hand-off views (GDS, LEF, Liberty,
+`scan`, `place`, then `stitch`, `cts`, `groute`, `route`, `eco`, `finish` and
+`gds`), each saving a database in `build/flow/` and rerun only when the content
+of its inputs changes. The `eco` stage repairs slew and hold on the extracted
+routed design and routes the touched nets again. `make views` writes the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC, see `doc/integration.rst`). `make own-checks` runs the
 project's checks of the final layout: aged timing at SS and fresh timing at FF
 with the clock layer share (`scripts/timing_report.sh`, the deliverable
