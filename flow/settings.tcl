@@ -28,9 +28,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # Share of each layer's tracks that the global router keeps back for pin access and
 # vias. With none (r10), global routing saw 24% use of M2 and no overflow, while the
-# detailed router met 30,672 markers after its first pass, most on M2 to M4, and left
-# M5 at 2% of the wire. The platform's flow keeps back 0.5 on every layer.
-set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+# detailed router met 30,672 markers after its first pass, most on M2 to M4. Kept back
+# on M5 to M7 too, capacity left 19 overflowing edges after the tree that 18 extra
+# iterations did not clear, 13 of them on M6 under the trunks' spacing rule.
+set route_adjustment {M2 0.5 M3 0.4 M4 0.3}
 set top_signal_layer M7
 
 # M7 RESERVATION
