@@ -40,13 +40,25 @@ proc extract {} {
     }
 }
 
-# Master and location of every instance, to find what the repairs touched.
+# Master, location and connections of every instance, to find what the repairs touched.
+# Pin swaps, cloning and buffer removal change connections without a new master.
 proc instance_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
     }
     return $state
+}
+
+proc pin_nets {pins} {
+    return [lmap {pin net} $pins {set net}]
 }
 
 extract
@@ -71,19 +83,51 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# LEGALIZATION
-# Cells that the repairs did not touch are locked, so that only new and resized cells move.
+# CHANGES
+# Cells that are new or resized move in legalization. Every net that gained, lost or
+# moved a pin loses its wire and is routed again.
+set after [instance_state $block]
 set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+set changed_nets [dict create]
+dict for {name entry} $after {
+    lassign $entry master location pins
+    if {![dict exists $before $name]} {
+        lappend touched [$block findInst $name]
+        foreach net [pin_nets $pins] {
+            dict set changed_nets $net 1
         }
-    } else {
-        lappend touched $inst
+        continue
+    }
+    lassign [dict get $before $name] old_master old_location old_pins
+    if {$master ne $old_master} {
+        lappend touched [$block findInst $name]
+    }
+    if {$master ne $old_master || $location ne $old_location || $pins ne $old_pins} {
+        foreach net [concat [pin_nets $pins] [pin_nets $old_pins]] {
+            dict set changed_nets $net 1
+        }
+    }
+}
+set removed 0
+dict for {name entry} $before {
+    if {[dict exists $after $name]} continue
+    incr removed
+    foreach net [pin_nets [lindex $entry 2]] {
+        dict set changed_nets $net 1
+    }
+}
+
+# LEGALIZATION
+# Untouched cells are locked and keep the padding they were legalized with.
+set locked {}
+set touched_names [dict create]
+foreach inst $touched {
+    dict set touched_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $touched_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 set_placement_padding -global -left 0 -right 0
@@ -96,24 +140,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins were added, moved or resized lose their wires and are routed again.
+# WIRES
 set rerouted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[info exists destroyed($net)]} continue
-        set destroyed($net) 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
+    incr rerouted
 }
-puts "ECO [llength $touched] new or resized cells, $rerouted nets to route again"
+puts "ECO [llength $touched] new or resized cells, $removed removed, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
