@@ -84,8 +84,8 @@ repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # CHANGES
-# Cells that are new or resized move in legalization. Every net that gained, lost or
-# moved a pin loses its wire and is routed again.
+# Cells that are new or resized move in legalization. Nets that gained, lost or moved a
+# pin are counted.
 set after [instance_state $block]
 set touched {}
 set changed_nets [dict create]
@@ -140,19 +140,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
 # WIRES
+# With the old wires kept on the other nets, the router stopped in its first pass with
+# connectivity breaks on 1,967 nets, most of them untouched (r12). Every signal wire is
+# therefore removed, and the router starts again from the guides.
 set rerouted 0
-foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rerouted
     }
-    incr rerouted
 }
-puts "ECO [llength $touched] new or resized cells, $removed removed, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+puts "ECO [llength $touched] new or resized cells, $removed removed, [dict size $changed_nets] nets changed, $rerouted nets to route again"
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 connect_supplies
