@@ -12,6 +12,9 @@ set filler_masters {}
 foreach vt $vt_flavors {
     lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+# The placement padding served routing only. Cells that the ECO stage legalized beside
+# locked ones keep one site, not the two that padding on both would ask for.
+set_placement_padding -global -left 0 -right 0
 filler_placement $filler_masters
 check_placement -verbose
 connect_supplies
