@@ -42,7 +42,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - serious
      - The inputs are captured in reg_clk flip-flops at the north edge, and
        the registered request is synchronized.
-     - sign-off checks sdc, constrained and crossings (r10)
+     - sign-off checks sdc, constrained and crossings (r10, r12)
    * - DR-4
      - A core reset during the acknowledge cleared done and the read data
        while the reg_clk side was still capturing them. A read was
@@ -66,7 +66,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The OR is registered in a core_clk flip-flop ahead of the
        synchronizer.
-     - sign-off check crossings (r10), bench run errors
+     - sign-off check crossings (r10, r12), bench run errors
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
@@ -109,7 +109,8 @@ and moderate where it fails only in a corner case or costs size or margin.
        projection before RTL freeze.
      - run records r01 to r03 (syntheses at 4, 8 and 12, placements at 8
        and 4, PROFILES set to 4); checked on r10, 51,873 instances after
-       the tree and hold repair against 55,498 projected, PROFILES stays 4
+       the tree and hold repair against 55,498 projected, PROFILES stays 4;
+       53,424 on the final layout of r12
    * - DR-12
      - The north row with the counter banks as a 2 x 2 block beside it fit the
        width only with 2 um halos, not with the default 10 um.
@@ -117,7 +118,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - The counter banks form a south row of two facing pairs. Halos and
        channels are fixed before RTL freeze.
      - floorplan check in CI (``make floorplan-check``), sign-off checks
-       macros and placement on the frozen outline (r10)
+       macros and placement on the frozen outline (r10, r12)
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -125,9 +126,10 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - Double spacing on M6 only, default width on free M7 tracks, and no
        power via on the trunks' track groups.
-     - M7 check on the routed layout of r10 (no shape near a reserved
-       track); the trunk rule is on the 555 nets above the leaf buffers;
-       the clock layer share is 87.8% (r10), still short of 90%
+     - M7 check on the routed layouts of r10 and r12 (no shape near a
+       reserved track); the trunk rule is on the 575 nets above the leaf
+       buffers; the clock layer share is 90.5% on r12 (87.8% on r10), with
+       little margin
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and

@@ -696,7 +696,9 @@ tree and hold repair it has 57,937 instances with macros and taps, which is
 Placement gave 46,095 cells, the tree and its gate trunk about 1,500 and hold
 repair 4,261 buffers, fewer than the 9,000 allowed. The projection was
 7% high, and ``PROFILES`` stays at 4, the accepted setting nearest 50,000 (3
-would leave the accepted range).
+would leave the accepted range). The clean-checkout run r12, with placement
+spread at a lower density, ended with 53,424 instances, still below the
+projection.
 
 RTL freeze
 ----------

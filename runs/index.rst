@@ -5,8 +5,8 @@ Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
 the tree it uses propagated clocks and global-route parasitics, and r10's
-figures come from the sign-off run on extracted parasitics. DRC for r10 is
-the router's marker count. Cells
+and r12's figures come from the sign-off run on extracted parasitics. DRC for r10 and
+r12 is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
 
@@ -134,6 +134,28 @@ figure that the run did not produce.
      - 0
      - 4,813
      - 7,468
+   * - :doc:`r11_spread_placement` (r11)
+     - 9b78400
+     - 4
+     - scan stitching (stopped at the padding check)
+     - 47,414
+     - +48.5
+     - 0
+     - -14.0
+     - \-
+     - \-
+     - 6,919
+   * - :doc:`r11_spread_placement` (r12)
+     - 3130880, ECO and finish of 37a8af0
+     - 4
+     - GDS and sign-off, from a clean checkout
+     - 53,424
+     - +11.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,652
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
@@ -150,3 +172,9 @@ passed all seven steps in 23 minutes (function checks 201 s, flow 843 s).
 A third run, on a clean clone of commit dd46d5a (frozen RTL and outline,
 powerup bench run added), passed all seven steps in 27 minutes (function
 checks 207 s, flow 1,031 s, flow checks 279 s, ``signoff --early`` 97 s).
+
+A fourth run, on a clean clone of commit 3130880 (spread placement) with
+``NUM_CORES=4`` while r12 ran beside it, passed all seven steps in 30 minutes
+(function checks 357 s, flow 1,031 s, flow checks 222 s, ``signoff --early``
+125 s). The later commits of this round change only the ECO and finish
+stages, the run records and the documents, which CI does not run.

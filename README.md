@@ -12,7 +12,7 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Final database of run r10 (commit e3a0b12): the eight rule SRAMs along the
+*Final database of run r12 (commit 37a8af0): the eight rule SRAMs along the
 north edge in facing pairs, the four counter banks in the south row, cells
 coloured by unit (blue stage 1, green stage 2, orange crossbar and metadata
 ring, red counters, purple register port, cyan issue and verdict queue) and
@@ -20,13 +20,13 @@ buffers and other logic in grey. Made by `make picture`.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
-report, a review or a failing test. The first full run of the frozen design
-(r10) went from the RTL to GDS, and the sign-off command ran every check on it
-in both modes at all corners. Function, equivalence, crossings, constraints,
-clocks, placement, macros, the power grid, power and IR drop passed. The
-detailed route was capped at seven passes and left 4,813 markers, which fail
-routing, DRC and LVS, and hold at FF misses by 4.5 ps on scan paths. Every
-miss stands in `signoff/pending` with its figure.
+report, a review or a failing test. Run r12 rebuilt everything with
+`make signoff` from a clean checkout, from the RTL to GDS and the hand-off
+views. The sign-off command ran every check in both modes at all corners.
+Routing, DRC, LVS and timing passed, and so did every other check except
+electrical: 45 data pins exceed the 90 ps transition limit at SS after the
+ECO stage's reroute. The project's own checks all passed. The one miss
+stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -34,20 +34,20 @@ miss stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit bb82df4 |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +11.8 ps | sign-off, r10 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | met at SS; -4.5 ps at FF on 10 scan endpoints (missed) | sign-off, r10 |
-| Maximum transition | 90 ps data, 50 ps clock | 142 data pins over at SS, worst 112.8 ps (missed); clock at most 32.6 ps | sign-off and clock check, r10 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 67.9 ps and 192.1 to 260.1 ps, extracted | clock check, r10 |
-| Clock-tree wire on M6 and M7 | at least 90% | 87.8% of 7,447.5 um (missed) | `scripts/timing_report.sh`, r10 |
-| SLVT share of cells | at most 28% | 3.67% | r10 |
-| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09, r10 |
-| Placed instances | about 50,000 | 51,873, taps, fill and macros excluded | r10 |
-| Static IR drop per rail | at most 2% | 1.77% (12.4 mV) at 100.4 mW | sign-off, r10 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout | M7 check, r10 |
-| Routing and DRC | no marker | 4,813 router markers, 8 DRC rules beyond a stock block's (missed) | sign-off, r10 |
-| Global-route overflow | none | 0 | r10 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r10 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r10 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +11.7 ps | sign-off, r12 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +20.4 ps at SS, +4.5 ps at FF | sign-off and timing report, r12 |
+| Maximum transition | 90 ps data, 50 ps clock | 45 data pins over at SS, worst 180.5 ps (missed); clock at most 32.6 ps | sign-off and clock check, r12 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 66.4 ps and 200.9 to 267.3 ps, extracted | clock check, r12 |
+| Clock-tree wire on M6 and M7 | at least 90% | 90.5% of 8,576.2 um | `scripts/timing_report.sh`, r12 |
+| SLVT share of cells | at most 28% | 3.85% | r12 |
+| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09 to r12 |
+| Placed instances | about 50,000 | 53,424, taps, fill and macros excluded | r12 |
+| Static IR drop per rail | at most 2% | 1.46% (10.2 mV) at 101.0 mW | sign-off, r12 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout | M7 check, r12 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r12 |
+| Global-route overflow | none | 0 | r12 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r12 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r12 |
 
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
