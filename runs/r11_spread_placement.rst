@@ -215,3 +215,20 @@ instances without taps, fill, macros   51,873          53,424
 standard-cell area                     7,468 um2       7,652 um2
 clock layer share                      87.8%           90.5%
 =====================================  ==============  ==============
+
+Second repair round, a trial outside the flow
+---------------------------------------------
+
+After r12 a second slew repair was tried by hand on r12's ECO database. The
+extraction ran in a session of its own, and a second session read that SPEF,
+ran ``repair_design`` (26 buffers in 36 nets, 5 cells resized), removed the
+wires of the 211 changed nets only, and routed them again. The router met no
+connectivity break this time (855, 72, 46, then 0 markers in about 30
+minutes), which points at the extraction in the same session as the cause of
+r12's first ECO failure. A fresh extraction then read 17 slew misses, with
+setup at SS +3.1 ps. The four worst pins were unchanged. Each of them is the
+only load of a repair buffer, at 34 to 89 um over M2 and M3 (``place19588``,
+a BUFx24, drives 26.3 fF of wire to ``_55146_/A2`` at 180.5 ps).
+``repair_design`` did not split those nets, so the next ECO needs a wire
+length limit or higher routing layers for them. None of this trial is in the
+flow, and r12's figures above do not include it.
