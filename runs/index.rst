@@ -176,5 +176,6 @@ checks 207 s, flow 1,031 s, flow checks 279 s, ``signoff --early`` 97 s).
 A fourth run, on a clean clone of commit 3130880 (spread placement) with
 ``NUM_CORES=4`` while r12 ran beside it, passed all seven steps in 30 minutes
 (function checks 357 s, flow 1,031 s, flow checks 222 s, ``signoff --early``
-125 s). The later commits of this round change only the ECO and finish
-stages, the run records and the documents, which CI does not run.
+125 s). A fifth run, on a clean clone of commit c7a7dd6 after r12 was
+recorded, passed all seven steps in 25 minutes (function checks 201 s, flow
+914 s, flow checks 235 s, ``signoff --early`` 95 s).
