@@ -102,8 +102,8 @@ $(BUILD)/stitch.stamp: $(BUILD)/place.odb flow/scan_stitch.tcl $(LIBRARY_SCRIPTS
 $(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
 	$(call run_stage,flow/scan_stitch.tcl)
 
-$(BUILD)/cts.stamp: $(BUILD)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD)/stitch.odb flow/cts.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+$(BUILD)/cts.stamp: $(BUILD)/stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,flow/cts.tcl)
@@ -153,11 +153,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view mixes corners. The SS session also writes
-# the abstract LEF and the netlist.
+# the abstract LEF and the netlist, and each session ends with scripts/check_views.tcl.
 .PHONY: views
 views: $(BUILD)/views/narew_acl_SS.lib $(BUILD)/views/narew_acl_FF.lib $(BUILD)/final.gds
 
-$(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC)
+$(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/check_views.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) constraints/narew_acl_shift.sdc
 	@echo "openroad flow/views.tcl ($*) -> $(BUILD)/views_$*.log"
 	@VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || \
 	    { tail -n 40 $(BUILD)/views_$*.log; exit 1; }
@@ -182,7 +182,7 @@ own-checks: $(BUILD)/final.odb
 	grep -E '^(M7|PASS|FAIL)' $(REPORT)/m7.log; \
 	tests/sim/run_reset_4state.sh > $(REPORT)/reset_4state.log 2>&1 || status=1; \
 	grep -E 'RESET4' $(REPORT)/reset_4state.log; \
-	tests/sim/run_scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt > $(REPORT)/scan_shift.log 2>&1 || status=1; \
+	tests/sim/run_scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains_cts.txt > $(REPORT)/scan_shift.log 2>&1 || status=1; \
 	grep -E 'SCAN SHIFT' $(REPORT)/scan_shift.log || echo "FAIL scan shift simulation did not finish"; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status

@@ -61,6 +61,23 @@ proc load_stage {odb} {
     source $platform_dir/setRC.tcl
 }
 
+# Derates of the constraints for a corner role: aged (slow) or fresh (fast). The lines are
+# taken from the constraints' DERATES section, so that their figures stand in one place.
+proc set_role_derates {role} {
+    set input [open constraints/narew_acl_func.sdc]
+    set text [read $input]
+    close $input
+    if {![regexp {\n# DERATES\n(.*?)\n\n} $text -> section]} {
+        error "constraints/narew_acl_func.sdc has no DERATES section"
+    }
+    if {![regexp {\n(set aging [^\n]*)\n} $text -> aging_line]} {
+        error "constraints/narew_acl_func.sdc sets no aging factor"
+    }
+    set corner_role $role
+    eval $aging_line
+    eval $section
+}
+
 # Padding of every detailed placement in a session, so that no stage packs cells closer
 # than placement left them.
 proc set_legalize_padding {} {

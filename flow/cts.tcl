@@ -635,6 +635,13 @@ if {!$repair_step} {
     exit
 }
 
+# SCAN CHAIN ORDER
+# The chains were stitched by location before the tree, so most links joined flops on
+# two leaves and needed hold buffers (3,069 of r12's 4,081). They are stitched again
+# leaf by leaf.
+source flow/scan_reorder.tcl
+reorder_scan_chains $block $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
+
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree in place, so that the port budgets count
 # from the registers' mean clock arrival.
@@ -650,12 +657,20 @@ report_clock_skew -scenes SS -digits 1
 # Setup is repaired in functional mode only. For hold, the scan enable is left free
 # again, so that the shift paths are repaired too. r10 lost 27 ps of setup from this
 # stage's estimate to the extracted routed design, so setup keeps a margin here.
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin 25
 unset_case_analysis [get_ports $scan_enable_port]
+
+# Hold is repaired fresh at both corners, as sign-off checks FF, and aged once more only
+# where SS then misses, so that no buffer goes in for aged hold at FF, which is not checked.
 set cells_before_hold [llength [$block getInsts]]
+set_role_derates fast
 repair_timing -hold -hold_margin 5
+set_role_derates slow
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]] < 5} {
+    repair_timing -hold -hold_margin 5
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 puts "HOLD BUFFERS $hold_buffers"
 
