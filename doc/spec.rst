@@ -638,6 +638,22 @@ about 300 ps for wire and skew. The budgets at the edges of the pipeline are:
   with the profile masks fanning out to all four ways), E6 (the crossbar) and
   the counter bypass.
 
+Repair splits every net longer than 50 um, measured along the pins' Steiner
+tree. The bound comes from the kit's Liberty at SS and the platform's RC for M2,
+the most resistive routing layer (46 ohm and 0.185 fF per um):
+
+- A ``BUFx4_ASAP7_75t_R`` driving 50 um of M2 and one 0.6 fF load sees about
+  9.8 fF, for an output transition of about 45 ps.
+- The wire adds about 2.2 x 2.3 kohm x (4.6 + 0.6) fF = 26 ps at the far end,
+  so the load sees about 71 ps.
+- The remaining 19 ps cover coupling, which the extraction adds, and the
+  router's detours. Transitions carry no derate, so aging does not change them.
+
+The repair command's own bound, from the average layer and its strongest
+buffer, was 151 um. In r12, 14 of the 45 pins over 90 ps at SS sat on single
+loads of repair buffers 37 to 89 um from their drivers, routed on M2 and M3
+over up to four times that length.
+
 The macro inputs need 50 ps of hold at each corner. At FF the short paths
 from the address and data registers need up to five delay buffers on each of
 the 1,400 macro input pins (8 x 138 + 4 x 74, clock excluded).

@@ -1,43 +1,125 @@
 source flow/common.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
-load_stage $build_dir/route.odb
+
+# ENGINEERING CHANGE ON THE ROUTED DESIGN
+# The last slew, setup and hold misses are repaired on the extracted wires, where the
+# estimates of the earlier stages no longer hold. Each round extracts its input in a session
+# of its own, since extraction in the repair session drops the router's patches from the
+# database, and the router then met connectivity breaks on untouched nets (r12). The repair
+# session moves only new and resized cells and routes again only the nets that changed.
+set step [expr {[info exists ::env(NAREW_ECO_STEP)] ? $::env(NAREW_ECO_STEP) : "rounds"}]
+
+proc round_database {round} {
+    global build_dir
+    return [expr {$round == 0 ? "$build_dir/route.odb" : "$build_dir/eco_round$round.odb"}]
+}
+
+proc run_step {step round} {
+    global thread_count
+    exec env NAREW_ECO_STEP=$step NAREW_ECO_ROUND=$round \
+        openroad -exit -no_splash -threads $thread_count [info script] >@ stdout 2>@ stderr
+}
+
+# ROUNDS
+# A round that leaves no miss ends the stage, as does one that gains nothing.
+if {$step eq "rounds"} {
+    foreach name [glob -nocomplain $build_dir/eco_round*] {
+        file delete $name
+    }
+    set round 0
+    while 1 {
+        run_step extract $round
+        run_step repair $round
+        set input [open $build_dir/eco_round$round.txt]
+        set figures [read $input]
+        close $input
+        dict with figures {
+            puts [format "ECO ROUND %d: %d slew, setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d changes" \
+                $round $slew $setup_ss $hold_ss $hold_ff $changes]
+        }
+        if {[dict get $figures changes] == 0} break
+        incr round
+    }
+    if {![dict get $figures gained]} {
+        puts "ECO round $round gained nothing, so round [incr round -1]'s database stands"
+        set input [open $build_dir/eco_round$round.txt]
+        set figures [read $input]
+        close $input
+    }
+    if {[dict get $figures slew] > 0 || [dict get $figures setup_ss] < 0 || \
+            [dict get $figures hold_ss] < 0 || [dict get $figures hold_ff] < 0} {
+        puts "ECO misses left after round $round"
+    }
+    file copy -force [round_database $round] $build_dir/eco.odb
+    file copy -force $build_dir/eco_round$round.spef $build_dir/eco_extracted.spef
+    puts "ECO [file tail [round_database $round]] is the stage's result"
+    exit
+}
+
+set round $::env(NAREW_ECO_ROUND)
+load_stage [round_database $round]
 set block [ord::get_db_block]
+
+# EXTRACTION
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_round$round.spef
+    exit
+}
+
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/eco_round$round.spef
+}
 set_routing_layers -signal $signal_layers -clock M6-M7
 set_route_adjustment
 set_dont_use $place_dont_use
+set_dont_use $eco_dont_use
 
-# ENGINEERING CHANGE ON THE ROUTED DESIGN
-# The last slew, setup and hold misses are repaired on the extracted wires, where the estimates
-# of the earlier stages no longer hold. Only new and resized cells move, and only the
-# nets whose pins were added, moved or resized are routed again.
-
-proc report_to {file script} {
-    global build_dir
-    sta::redirect_file_begin $build_dir/$file
-    uplevel 1 $script
-    sta::redirect_file_end
-    puts "REPORT $build_dir/$file"
+proc worst {scene direction} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $direction]]
 }
 
-proc slack_summary {label scene direction} {
-    set scene [sta::find_scene $scene]
-    return "$label [sta::format_time [sta::worst_slack_scene $scene $direction] 1] ps worst,\
-        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $direction] 1] ps total"
+# Slew over the limits, and hold at the ages that sign-off checks: aged at SS, fresh at FF.
+proc misses {} {
+    set figures [dict create slew [sta::max_slew_violation_count] setup_ss [worst SS max]]
+    dict set figures hold_ss [worst SS min]
+    set_role_derates fast
+    dict set figures hold_ff [worst FF min]
+    set_role_derates slow
+    return $figures
 }
 
-proc slew_violations {} {
-    return [sta::max_slew_violation_count]
+proc write_figures {figures} {
+    global build_dir round
+    set output [open $build_dir/eco_round$round.txt w]
+    puts $output $figures
+    close $output
 }
 
-proc extract {} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco_extracted.spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $build_dir/eco_extracted.spef
-    }
+set figures [misses]
+report_check_types -max_slew -max_capacitance -violators -digits 1
+dict with figures {
+    set clean [expr {$slew == 0 && $setup_ss >= 0 && $hold_ss >= 0 && $hold_ff >= 0}]
+}
+
+# A round that did not lower the slew misses, nor raise setup or hold, gained nothing.
+set gained 1
+if {$round > 0} {
+    set input [open $build_dir/eco_round[expr {$round - 1}].txt]
+    set previous [read $input]
+    close $input
+    set gained [expr {[dict get $figures slew] < [dict get $previous slew] || \
+        [dict get $figures setup_ss] > [dict get $previous setup_ss] || \
+        min([dict get $figures hold_ss], [dict get $figures hold_ff]) > \
+            min([dict get $previous hold_ss], [dict get $previous hold_ff])}]
+}
+if {$clean || !$gained || $round == $eco_rounds} {
+    dict set figures changes 0
+    dict set figures gained $gained
+    write_figures $figures
+    exit
 }
 
 # Master, location and connections of every instance, to find what the repairs touched.
@@ -61,31 +143,74 @@ proc pin_nets {pins} {
     return [lmap {pin net} $pins {set net}]
 }
 
-extract
-puts "ECO BEFORE: [slack_summary {SETUP SS} SS max]; [slack_summary {HOLD FF} FF min];\
-    [slew_violations] slew violations"
-
 set before [instance_state $block]
 global_route -start_incremental
 
 # ELECTRICAL REPAIR
-# A smaller margin than the earlier stages: these wires are extracted, not estimated.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# SPLITS
+# A net whose routed wire detours far beyond its length between pins keeps its slew
+# miss through repair_design, which buffers by the pins' tree. Its late loads get a
+# buffer at their centre, which also drives them over a shorter wire.
+set dbu [$block getDbUnitsPerMicron]
+set split_buffer [lindex [get_lib_cells */$eco_split_buffer] 0]
+set input [open constraints/narew_acl_func.sdc]
+if {![regexp {\nset_max_transition ([\d.]+) \[current_design\]} [read $input] -> slew_limit]} {
+    error "constraints/narew_acl_func.sdc sets no data transition limit"
+}
+close $input
+set_max_transition [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set violators [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set late_loads [dict create]
+foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} continue
+    dict lappend late_loads [$net getName] $pin
+}
+set splits 0
+dict for {net_name pins} $late_loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr x $px
+        incr y $py
+    }
+    set count [llength $pins]
+    incr splits
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins \
+        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+        -buffer_name eco_split$round\_$splits -net_name eco_split$round\_$splits
+}
+puts "ECO SPLITS $splits nets, [tcl::mathop::+ 0 {*}[lmap pins [dict values $late_loads] {llength $pins}]] late loads"
 
 # SETUP REPAIR
 # Functional mode only, as in the tree stage.
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # HOLD REPAIR
-# The scan enable is left free, so that shift paths are repaired too; setup is protected
-# by repair_timing itself.
+# Hold is repaired fresh at both corners, as sign-off checks FF, and aged once more only
+# where SS then misses, so that no buffer goes in for aged hold at FF, which is not
+# checked. The scan enable is left free, so that shift paths are repaired too.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin 3
+set_role_derates fast
+repair_timing -hold -hold_margin $eco_hold_margin
+set_role_derates slow
+if {[worst SS min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # CHANGES
-# Cells that are new or resized move in legalization. Nets that gained, lost or moved a
-# pin are counted.
 set after [instance_state $block]
 set touched {}
 set changed_nets [dict create]
@@ -140,39 +265,48 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+# Legalization moves new cells, so every net on a touched cell changed too.
+foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+}
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_round${round}_congestion.rpt
 
 # WIRES
-# With the old wires kept on the other nets, the router stopped in its first pass with
-# connectivity breaks on 1,967 nets, most of them untouched (r12). Every signal wire is
-# therefore removed, and the router starts again from the guides.
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
     }
+    incr rerouted
 }
-puts "ECO [llength $touched] new or resized cells, $removed removed, [dict size $changed_nets] nets changed, $rerouted nets to route again"
+set changes [expr {[llength $touched] + $removed}]
+puts "ECO ROUND $round: [llength $touched] new or resized cells, $removed removed, $rerouted nets to route again"
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set drc_report $build_dir/eco_round${round}_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 connect_supplies
-write_stage eco
+write_db [round_database [expr {$round + 1}]]
 
-# FIGURES
-if {![file exists $build_dir/eco_drc.rpt]} {
+if {![file exists $drc_report]} {
     error "no DRC report from the router"
 }
-set report [open $build_dir/eco_drc.rpt]
+set report [open $drc_report]
 set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
-puts "ECO DRC $drc_count violations"
-
-extract
-puts "ECO AFTER: [slack_summary {SETUP SS} SS max]; [slack_summary {HOLD FF} FF min];\
-    [slew_violations] slew violations"
-report_to eco_slew_ss.rpt {
-    report_check_types -max_slew -max_capacitance -violators
+puts "ECO ROUND $round: DRC $drc_count violations"
+if {$drc_count} {
+    error "the router left $drc_count violations"
 }
+
+dict set figures changes $changes
+dict set figures gained $gained
+write_figures $figures

@@ -31,7 +31,7 @@ foreach term [$block getBTerms] {
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 
 # DETAILED PLACEMENT
 # Legalizing moves cells and lengthens some of the repaired nets, so the few that then
@@ -39,7 +39,7 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 # cells inside their neighbours' padding.
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -162,7 +162,7 @@ foreach chain $chains {
 # legalization left cells inside their neighbours' padding, so both passes are full.
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement -verbose
 

@@ -30,9 +30,21 @@ set clock_layers M4-M7
 # vias. With none (r10), global routing saw 24% use of M2 and no overflow, while the
 # detailed router met 30,672 markers after its first pass, most on M2 to M4. Kept back
 # on M5 to M7 too, capacity left 19 overflowing edges after the tree that 18 extra
-# iterations did not clear, 13 of them on M6 under the trunks' spacing rule.
-set route_adjustment {M2 0.5 M3 0.4 M4 0.3}
+# iterations did not clear, 13 of them on M6 under the trunks' spacing rule. With
+# M2 0.5, M3 0.4 and M4 0.3 (r12) the global routes detoured, and setup read -84.0 ps at
+# global route against +5.2 ps with the lighter figures below on the same tree, both
+# without overflow. Some of those detours survived into the detailed routes of r12's
+# worst slew misses.
+set route_adjustment {M2 0.3 M3 0.2}
 set top_signal_layer M7
+
+# ENGINEERING CHANGE
+set eco_rounds 3                               ;# extraction, repair and route, at most
+set eco_setup_margin 3                         ;# ps, on extracted wires
+set eco_hold_margin 5                          ;# ps, at the corners and ages that sign-off checks
+set eco_slew_margin 10                         ;# percent of the slew and capacitance limits
+set eco_split_buffer BUFx4_ASAP7_75t_R
+set eco_dont_use {BUFx2_ASAP7_75t_*}
 
 # M7 RESERVATION
 # Tracks are counted from the die's origin at the platform's M7 offset and pitch.
@@ -62,6 +74,10 @@ set place_padding 1                            ;# sites on each side of a cell i
 set legalize_padding 1                         ;# sites on each side in detailed placement, every stage
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 set repair_margin 15                           ;# percent of the slew and capacitance limits
+# A BUFx4 at SS drives 50 um of M2 and one load at about 71 ps by the platform's RC, which
+# leaves room for coupling and for the router's detours under the 90 ps limit (spec,
+# Electrical limits). The repair's own default from the average layer was 151 um.
+set max_wire_length 50
 set port_buffer BUFx4_ASAP7_75t_L
 
 # SCAN
