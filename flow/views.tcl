@@ -1,15 +1,38 @@
 source flow/common.tcl
-set_thread_count $thread_count
 
 if {![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) ni {SS FF}} {
     error "VIEW_CORNER must be SS or FF"
 }
 set corner $::env(VIEW_CORNER)
+set role [dict get {SS slow FF fast} $corner]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+# MODE CONSTRAINTS
+# A session started below with VIEW_MODE set reads one mode's constraints as signoff does,
+# after the corner's parasitics, and writes them as applied.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    suppress_message STA 1212
+    foreach file [corner_libraries $corner] {
+        if {[string match *_SEQ_* $file]} {
+            set file $build_dir/views_liberty/[file tail $file]
+        }
+        read_liberty $file
+    }
+    read_db $build_dir/final.odb
+    source $platform_dir/setRC.tcl
+    read_spef $view_dir/narew_acl_$corner.spef
+    set ::clock_tree_built 1
+    array set ::env [list SIGNOFF_CORNER $corner SIGNOFF_ROLE $role SIGNOFF_MODE $mode]
+    read_sdc constraints/narew_acl_$mode.sdc
+    write_sdc -no_timestamp $view_dir/narew_acl_${mode}_$corner.sdc
+    puts "CONSTRAINTS $mode at $corner ($role) written to $view_dir/narew_acl_${mode}_$corner.sdc"
+    exit
+}
+
 # The slow session also writes the views that do not depend on the corner.
-set expected [list narew_acl_$corner.lib narew_acl_$corner.spef narew_acl_$corner.sdc]
+set expected [list narew_acl_$corner.lib narew_acl_$corner.spef narew_acl_func_$corner.sdc narew_acl_shift_$corner.sdc]
 if {$corner eq "SS"} {
     lappend expected narew_acl.lef narew_acl.v
 }
@@ -189,14 +212,74 @@ close $output
 puts "CONSTRAINTS $view_sdc from $source_sdc, $removed set_driving_cell lines dropped"
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
+set ::env(SIGNOFF_ROLE) $role
 read_sdc $view_sdc
 
-# CORNER VIEWS
-# The model leaves out the constraints' derates and clock uncertainty, so the top applies
-# its own to the block.
-write_timing_model -library_name narew_acl_$corner -cell_name narew_acl $view_dir/narew_acl_$corner.lib
-write_sdc -no_timestamp $view_dir/narew_acl_$corner.sdc
+# TIMING MODEL
+# write_timing_model drops every set_timing_derate and the clock uncertainty, so the model
+# holds the corner's nominal delays and the top applies its own derates and uncertainty.
+set lib_path $view_dir/narew_acl_$corner.lib
+write_timing_model -library_name narew_acl_$corner -cell_name narew_acl $lib_path
+
+# The model lists VDD and VSS as signal inputs without arcs. They become supply pins at the
+# corner's voltage, so that the top does not time them.
+set input [open $lib_path]
+set model [read $input]
+close $input
+if {![regexp {nom_voltage\s*:\s*([\d.]+)\s*;} $model -> voltage]} {
+    error "$lib_path has no nom_voltage"
+}
+set supplies [dict create VDD primary_power VSS primary_ground]
+dict for {supply type} $supplies {
+    set pattern "\n(\\s*)pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[\\d.\]+;\\s*\\}"
+    if {![regsub $pattern $model "\n\\1pg_pin(\"$supply\") {\n\\1  voltage_name : $supply;\n\\1  pg_type : $type;\n\\1}" model]} {
+        error "$lib_path: the model's $supply pin has another form than expected"
+    }
+}
+regsub {(\n(\s*)nom_voltage[^\n]*)} $model "\\1\n\\2voltage_map (VDD, $voltage);\n\\2voltage_map (VSS, 0.0);" model
+set output [open $lib_path w]
+puts -nonewline $output $model
+close $output
+
+# CLOCK GATES
+# The falling arc from CLK to GCLK of the kit's clock gates holds only when
+# "(ENA) + (!ENA * SE)", which OpenSTA takes as no edge once SE is held at 1. Shift mode
+# would then leave every gated register out of the mean clock arrival and pick another
+# reference pin than signoff, so the mode sessions read run-time copies without that
+# condition, as signoff does.
+file mkdir $build_dir/views_liberty
+foreach file [corner_libraries $corner] {
+    if {![string match *_SEQ_* $file]} continue
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+        error "$file: no clock gate condition found to drop"
+    }
+    set output [open $build_dir/views_liberty/[file tail $file] w]
+    puts -nonewline $output $text
+    close $output
+}
+
+# Sessions of their own, one for each mode and both at once, write the constraints as
+# signoff reads them, driving cell included. This session cannot replace the model's copy,
+# because an input delay with a reference pin cannot be unset.
+set sessions {}
+foreach mode {func shift} {
+    set ::env(VIEW_MODE) $mode
+    lappend sessions $mode [open "|openroad -exit -no_splash -threads 1 flow/views.tcl 2>@1"]
+}
+unset ::env(VIEW_MODE)
+foreach {mode session} $sessions {
+    set log [read $session]
+    set output [open $build_dir/views_${mode}_$corner.log w]
+    puts -nonewline $output $log
+    close $output
+    if {[catch {close $session} message]} {
+        puts "FAIL the $mode constraints session stopped: $message, see $build_dir/views_${mode}_$corner.log"
+    }
+}
 
 # RESULT
 set missing 0
@@ -213,3 +296,13 @@ if {$missing} {
     exit 1
 }
 puts "views $corner: [llength $expected] written"
+
+# CHECKS
+set ::env(VIEW_CHECK_ODB) $build_dir/final.odb
+set ::env(VIEW_CHECK_DIR) $view_dir
+set ::env(VIEW_CHECK_CORNER) $corner
+set failed [catch {exec openroad -exit -no_splash -threads 1 scripts/check_views.tcl 2>@1} report]
+puts $report
+if {$failed} {
+    exit 1
+}
