@@ -168,12 +168,16 @@ $(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/check_
 REPORT       := build/report
 DIE_AREA_UM2 := 42578.2656
 
+.PHONY: timing-report
+timing-report: $(BUILD)/final.odb
+	scripts/timing_report.sh $(BUILD)/final.odb $(REPORT)
+
 .PHONY: own-checks
 own-checks: $(BUILD)/final.odb
 	@mkdir -p $(REPORT)
 	@status=0; \
 	scripts/timing_report.sh $(BUILD)/final.odb $(REPORT) || status=1; \
-	scripts/clock_tree_check.sh $(BUILD)/final.odb $(REPORT)/clock_tree_check.log || status=1; \
+	scripts/clock_tree_check.sh $(BUILD)/final.odb $(REPORT)/clock_tree_check.log $(REPORT)/parasitics_SS.spef || status=1; \
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_slvt.tcl > $(REPORT)/slvt.log 2>&1 || status=1; \
 	grep -E '^(SLVT|PASS|FAIL)' $(REPORT)/slvt.log; \
 	CHECK_ODB=$(BUILD)/final.odb DIE_AREA_UM2=$(DIE_AREA_UM2) $(OPENROAD) scripts/check_outline.tcl > $(REPORT)/outline.log 2>&1 || status=1; \

@@ -317,11 +317,51 @@ if {!$repair_step} {
     # builder's root of reg_clk drives sixteen buffers, and some trunk nets are long.
     set buffer_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set split_count 0
+
+    # A net still over the target behind the strongest buffer is split: a second buffer of
+    # that size beside it, fed from the same net, takes the half of the loads at one end of
+    # the net's longer side. In r12 three such nets reached 65.5 ps on extracted wires. A
+    # buffer on a clock port is left alone, since a second one would load the port's driver.
+    proc split_clock_net {net driver} {
+        global block split_count
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        if {[lindex [net_driver $input] 0] ne "pin"} {
+            return 0
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list {*}[centre [$iterm getInst]] $iterm] : [continue]}}]
+        if {[llength $loads] < 2} {
+            return 0
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set clone [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_count]
+        set feed [odb::dbNet_create $block clknet_split_$split_count]
+        incr split_count
+        $feed setSigType CLOCK
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+        [$clone findITerm A] connect $input
+        [$clone findITerm Y] connect $feed
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        return 1
+    }
+
     proc strengthen_clock_drivers {} {
         global block db clock_slew_target buffer_ladder gate_ladder net_drivers
         array unset net_drivers
         refresh_timing
         set resized 0
+        set split 0
+        set stuck {}
         foreach port {core_clk reg_clk} {
             set pending [list [[$block findBTerm $port] getNet]]
             while {[llength $pending]} {
@@ -347,10 +387,15 @@ if {!$repair_step} {
                 if {$size >= 0 && $size < [llength $ladder] - 1} {
                     [$driver getInst] swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]]
                     incr resized
+                } elseif {$ladder eq $buffer_ladder && $size >= 0 && [split_clock_net $net $driver]} {
+                    incr split
+                } else {
+                    lappend stuck [format "%s %.1f ps" [$net getName] $worst]
                 }
             }
         }
-        puts "CLOCK TRANSITION $resized clock buffers made stronger"
+        puts "CLOCK TRANSITION $resized clock buffers made stronger, $split nets split, [llength $stuck] left over the target[expr {[llength $stuck] ? ": [join $stuck {, }]" : ""}]"
+        return [expr {$resized + $split}]
     }
 
     proc pin_slew {iterm} {

@@ -7,6 +7,8 @@ proc setting {name default} {
 }
 
 set database [setting CLOCK_CHECK_ODB build/flow/cts.odb]
+set spef [setting CLOCK_CHECK_SPEF ""]
+set out [setting CLOCK_CHECK_OUT build/report]
 set spread_limit [setting CLOCK_SPREAD_LIMIT 80]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 350]
 set slew_limit [setting CLOCK_SLEW_LIMIT 50]
@@ -15,14 +17,19 @@ if {![file isfile $database]} {
     puts "FAIL missing database $database"
     exit 1
 }
+if {$spef ne "" && ![file isfile $spef]} {
+    puts "FAIL missing parasitics $spef"
+    exit 1
+}
 
 # LOAD
 read_corner_libraries SS
 read_db $database
 set block [ord::get_db_block]
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) SS
 set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built 1
-read_sdc constraints/narew_acl_func.sdc
 source $platform_dir/setRC.tcl
 
 set routed_nets 0
@@ -31,14 +38,66 @@ foreach net [$block getNets] {
         incr routed_nets
     }
 }
-if {$routed_nets > 0} {
+
+# PARASITICS
+# The timer takes extracted parasitics only from a SPEF, so a routed database is extracted
+# to a file and read back. The SPEF is read again after the constraints, because the timer
+# keeps the reduced net models from before their loads and drivers.
+if {$spef ne ""} {
+    set parasitics "extracted ($spef)"
+} elseif {$routed_nets > 0} {
+    set spef $out/clock_tree_check_SS.spef
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
     set parasitics "extracted by OpenRCX from $routed_nets routed nets"
+}
+if {$spef ne ""} {
+    read_spef $spef
+    read_sdc constraints/narew_acl_func.sdc
+    read_spef $spef
 } else {
     # Same clock wire as the tree stage uses.
+    read_sdc constraints/narew_acl_func.sdc
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate, clock wires as M5"
+}
+
+# ANNOTATION
+# With a SPEF, every driver of a routed net must carry parasitics.
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        puts "FAIL parasitic annotation report not understood"
+        exit 1
+    }
+    set bare_routed {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        set port [$block findBTerm $name]
+        if {[llength $pin]} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {$port ne "NULL"} {
+            set net [$port getNet]
+        } else {
+            puts "FAIL parasitic annotation line not understood: $line"
+            exit 1
+        }
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+            lappend bare_routed $name
+        }
+    }
+    if {$partial > 0 || [llength $bare_routed]} {
+        puts "FAIL [llength $bare_routed] drivers of routed nets and $partial partly without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
+        exit 1
+    }
+    append parasitics ", $unannotated drivers bare on nets without wire"
 }
 puts "CLOCK CHECK $database, SS with late derates, $parasitics"
 puts "CLOCK CHECK limits: spread $spread_limit ps, insertion $insertion_limit ps, clock transition $slew_limit ps"
