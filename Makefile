@@ -207,13 +207,16 @@ signoff: views
 	exit $$status
 
 # CHECKS
-flow-checks: $(BUILD)/place.odb
-	@for mode in func shift; do \
-	    echo "scripts/check_flow.tcl $$mode -> $(BUILD)/check_flow_$$mode.log"; \
-	    CHECK_MODE=$$mode $(OPENROAD) scripts/check_flow.tcl > $(BUILD)/check_flow_$$mode.log 2>&1 || \
-	        { grep -E '^FAIL|Error' $(BUILD)/check_flow_$$mode.log; exit 1; }; \
-	    tail -n 1 $(BUILD)/check_flow_$$mode.log; \
-	done
+# One target a mode, so that make -j2 runs both at once.
+FLOW_CHECKS := flow-check-func flow-check-shift
+.PHONY: $(FLOW_CHECKS)
+flow-checks: $(FLOW_CHECKS)
+
+$(FLOW_CHECKS): flow-check-%: $(BUILD)/place.odb
+	@echo "scripts/check_flow.tcl $* -> $(BUILD)/check_flow_$*.log"
+	@CHECK_MODE=$* $(OPENROAD) scripts/check_flow.tcl > $(BUILD)/check_flow_$*.log 2>&1 || \
+	    { grep -E '^FAIL|Error' $(BUILD)/check_flow_$*.log; exit 1; }
+	@tail -n 1 $(BUILD)/check_flow_$*.log
 
 floorplan-check: $(BUILD)/place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/place.odb flow/settings.tcl flow/config.mk

@@ -67,7 +67,7 @@ The project needs, as installed on the build machine:
 
 ## Building and testing
 
-`make ci` is the test command. It runs, in order, with logs under `build/ci/`:
+`make ci` is the test command. It runs these steps, with logs under `build/ci/`:
 
 1. `signoff run signoff/narew_acl.toml --only lock,design,bench,coverage,mutants`
 2. `python3 -m pytest -q model` (reference model and generated test cases)
@@ -79,7 +79,10 @@ The project needs, as installed on the build machine:
 7. `make floorplan-check` (utilization, outline, macro rows and orientation,
    halos, pin sides, routing layers, the M7 reservation, scan flops)
 
-It ends with a line `ci: N passed, N failed`.
+Steps 1 to 3 run beside step 4, and steps 5 to 7 run side by side once the
+placed database exists. `NUM_CORES` is then the total thread count: the flow
+keeps 8 threads where the total allows and the function checks take the rest
+(`.ci/run` gives 15). It ends with a line `ci: N passed, N failed`.
 
 The stages of the flow are targets of their own (`synth`, `floorplan`, `pdn`,
 `scan`, `place`, then `stitch`, `cts`, `groute`, `route`, `eco`, `finish` and
