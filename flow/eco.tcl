@@ -15,9 +15,9 @@ proc round_database {round} {
     return [expr {$round == 0 ? "$build_dir/route.odb" : "$build_dir/eco_round$round.odb"}]
 }
 
-proc run_step {step round} {
+proc run_step {step round {reroute changed}} {
     global thread_count
-    exec env NAREW_ECO_STEP=$step NAREW_ECO_ROUND=$round \
+    exec env NAREW_ECO_STEP=$step NAREW_ECO_ROUND=$round NAREW_ECO_REROUTE=$reroute \
         openroad -exit -no_splash -threads $thread_count [info script] >@ stdout 2>@ stderr
 }
 
@@ -30,7 +30,14 @@ if {$step eq "rounds"} {
     set round 0
     while 1 {
         run_step extract $round
-        run_step repair $round
+
+        # The router can still stop on a pin without an access point (DRT-1231), and then
+        # the round is repaired again in a new session and every signal wire is routed
+        # again from the guides, as r12 did.
+        if {[catch {run_step repair $round} message]} {
+            puts "ECO ROUND $round stopped ($message), repaired again with every signal wire routed again"
+            run_step repair $round all
+        }
         set input [open $build_dir/eco_round$round.txt]
         set figures [read $input]
         close $input
@@ -277,7 +284,56 @@ foreach inst $touched {
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_round${round}_congestion.rpt
 
+# NEIGHBOURS
+# r13's first round stopped with DRT-1231 on an SE pin of an untouched flip-flop: new and
+# moved cells took the access points of pins beside them. Nets on cells within one row of
+# a touched cell are therefore routed again too.
+set neighbour_distance [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set bin [expr {10 * $neighbour_distance}]
+array set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            lappend bins($x,$y) $inst
+        }
+    }
+}
+set neighbours 0
+foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $neighbour_distance}]
+    set x1 [expr {[$box xMax] + $neighbour_distance}]
+    set y0 [expr {[$box yMin] - $neighbour_distance}]
+    set y1 [expr {[$box yMax] + $neighbour_distance}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+            if {![info exists bins($x,$y)]} continue
+            foreach other $bins($x,$y) {
+                set near [$other getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed_nets [$net getName]]} {
+                        dict set changed_nets [$net getName] 1
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO ROUND $round: $neighbours nets on neighbouring cells routed again"
+array unset bins
+
 # WIRES
+if {$::env(NAREW_ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+}
 set rerouted 0
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
