@@ -8,17 +8,26 @@ plan against the requirements, and rows R2-1 to R2-3 from a second reading of
 the reset and error-injection parts. A fault is serious where the block would
 give a wrong verdict, count or register result, or could not meet a target,
 and moderate where it fails only in a corner case or costs size or margin.
-"Open" marks a case that no run or check covers yet.
+
+The last column names the runs that covered each row, from the run table and
+records in ``runs/``. CI is the check set of every landing (bench, coverage
+and mutants on the RTL, the model tests, the four-state reset run, and the
+flow through placement with its flow and floorplan checks), run five times on
+clean clones and passed each time. r10 and r12 are the two full runs to GDS,
+whose sign-off ran every bench run on the RTL and on the synthesized and final
+netlists, with the project's own checks on the final layout. Every row is
+covered by at least one run, so no row is open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 9 30 16
+   :widths: 6 32 8 26 18 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Runs
    * - DR-1
      - All four ways were read at one bucket address. Of 1,024 random
        5-tuples, 256 buckets of four hold only about 824, and the first
@@ -27,6 +36,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - A CRC-8 polynomial and address for each way, and cuckoo placement by
        software, which fills to about 97%.
      - model placement test, bench run workload on tables that it places
+     - CI, r10, r12
    * - DR-2
      - One hash mask per stage. A single wildcard rule narrows the mask to the
        bits that all rules keep, and the rules of one label or protocol then
@@ -35,6 +45,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - A hash mask for each way, narrow only on the way that takes the
        wildcard-heavy rules.
      - bench run mixed
+     - CI, r10, r12
    * - DR-3
      - The register inputs went straight to core_clk flip-flops, so the 4.0 ns
        input budget ended in the other clock domain. It could not be met
@@ -42,7 +53,10 @@ and moderate where it fails only in a corner case or costs size or margin.
      - serious
      - The inputs are captured in reg_clk flip-flops at the north edge, and
        the registered request is synchronized.
-     - sign-off checks sdc, constrained and crossings (r10, r12)
+     - sign-off checks sdc, constrained, crossings and setup at the
+       register inputs (+5,839 ps at SS in r12); the bench changes the bus
+       as soon as ``reg_req`` falls
+     - CI (bench), r09 (crossings only), r10, r12
    * - DR-4
      - A core reset during the acknowledge cleared done and the read data
        while the reg_clk side was still capturing them. A read was
@@ -52,6 +66,7 @@ and moderate where it fails only in a corner case or costs size or margin.
        synchronized request is low, and no access starts before
        initialization ends.
      - bench run core_reset
+     - CI, r10, r12
    * - DR-5
      - A reg_clk reset of under about 2.5 cycles during a counter command let
        the core acknowledge the next request with the earlier command's
@@ -59,14 +74,17 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The core records a request that fell during a command and raises no
        done for it. Each reset lasts at least 4 cycles of its clock.
-     - bench run reg_reset
+     - bench run reg_reset, with resets of 4 and 5 cycles; a shorter reset
+       is excluded by the interface note and not simulated
+     - CI, r10, r12
    * - DR-6
      - The interrupt synchronizer sampled a combinational OR of status bits,
        which can glitch low when one bit clears as another sets.
      - moderate
      - The OR is registered in a core_clk flip-flop ahead of the
        synchronizer.
-     - sign-off check crossings (r10, r12), bench run errors
+     - sign-off check crossings, bench run errors
+     - CI (bench), r09 (crossings only), r10, r12
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
@@ -74,7 +92,9 @@ and moderate where it fails only in a corner case or costs size or margin.
        macro.
      - moderate
      - The synchronized reset is ORed into every clock-gate enable.
-     - four-state reset simulation, bench run core_reset
+     - four-state reset simulation (shown failing on a bad input in r04),
+       bench run core_reset
+     - CI, r10, r12
    * - DR-8
      - The kit's SRAM model ORs each write into the old word. In simulation
        the init sequencer left unknown tables, and a rule could not be
@@ -82,7 +102,8 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - The project's macro model writes the word as given and is named as the
        model for every simulation.
-     - four-state reset simulation, bench run regtraffic
+     - four-state reset simulation, bench runs regtraffic and regmap
+     - CI, r10, r12
    * - DR-9
      - A forced issue skip for every counter operation delayed later headers
        by two cycles each, and at full rate the time from offer to verdict
@@ -90,7 +111,9 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - A counter operation takes an idle issue cycle and forces a skip only
        after 16 issue cycles. Latency counts from acceptance.
-     - bench run workload (latency figure with counter polling)
+     - bench run workload (latency figure with counter polling, 12 cycles
+       and 500 Mpps in r12)
+     - CI, r10, r12
    * - DR-10
      - Packet and byte counts were read by two operations about 100 ns apart,
        with a separate clear. A busy rule lost hits and returned counts that
@@ -99,6 +122,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - One operation copies all 57 bits to a holding register and can clear
        the word in the same slot.
      - bench run bypass
+     - CI, r10, r12
    * - DR-11
      - ``PROFILES`` was to be set from the first placement, which leaves out
        about 9,500 instances added later (hold buffers at the macro inputs and
@@ -107,18 +131,21 @@ and moderate where it fails only in a corner case or costs size or margin.
      - The placed count is projected with those allowances, the cost of a
        profile is measured at 4 and 12, and the first full run checks the
        projection before RTL freeze.
-     - run records r01 to r03 (syntheses at 4, 8 and 12, placements at 8
-       and 4, PROFILES set to 4); checked on r10, 51,873 instances after
-       the tree and hold repair against 55,498 projected, PROFILES stays 4;
+     - syntheses at 4, 8 and 12 and placements at 8 and 4, which set
+       PROFILES to 4; checked after the tree and hold repair (52,489 in
+       r05, 51,873 in r10, against 55,498 projected), PROFILES stays 4;
        53,424 on the final layout of r12
+     - r01, r02, r03, r05, r10, r12
    * - DR-12
      - The north row with the counter banks as a 2 x 2 block beside it fit the
        width only with 2 um halos, not with the default 10 um.
      - moderate
      - The counter banks form a south row of two facing pairs. Halos and
        channels are fixed before RTL freeze.
-     - floorplan check in CI (``make floorplan-check``), sign-off checks
-       macros and placement on the frozen outline (r10, r12)
+     - floorplan check (``make floorplan-check``, shown failing on a bad
+       input in r04), sign-off checks macros and placement on the frozen
+       outline
+     - CI, r03, r09 (floorplan check), r10, r12
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -126,10 +153,12 @@ and moderate where it fails only in a corner case or costs size or margin.
      - moderate
      - Double spacing on M6 only, default width on free M7 tracks, and no
        power via on the trunks' track groups.
-     - M7 check on the routed layouts of r10 and r12 (no shape near a
-       reserved track); the trunk rule is on the 575 nets above the leaf
-       buffers; the clock layer share is 90.5% on r12 (87.8% on r10), with
-       little margin
+     - M7 check on the routed layouts (no shape near a reserved track,
+       shown failing on a bad input in r04) and the floorplan check's M7
+       item on the placed design; the trunk rule is on the 575 nets above
+       the leaf buffers in r12; the clock layer share is 90.5% in r12, with
+       little margin, and missed at 87.8% in r10
+     - CI (placed design), r10, r12
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and
@@ -139,6 +168,7 @@ and moderate where it fails only in a corner case or costs size or margin.
        The core works from its copy, taken when it sees the synchronized
        request rise.
      - bench run reg_reset
+     - CI, r10, r12
    * - R2-2
      - A core reset cleared the request synchronizer. The core saw the request
        low, cleared done and the read data under the fix of DR-4, and a read
@@ -146,6 +176,7 @@ and moderate where it fails only in a corner case or costs size or margin.
      - serious
      - The request synchronizer is not reset by ``core_rst_n``.
      - bench run core_reset
+     - CI, r10, r12
    * - R2-3
      - A raw counter write had no defined slot. Landing beside a hit of the
        same counter, its injected error could be replaced by the bypass and
@@ -155,3 +186,4 @@ and moderate where it fails only in a corner case or costs size or margin.
        raw word replaces the read word at R+1, is decoded and logged at R+2,
        and is written unchanged at R+5.
      - bench runs errors and bypass
+     - CI, r10, r12

@@ -10,7 +10,8 @@ counters of the rule that hit. The block is one flat level, ``narew_acl``, on
 ASAP7 at 1.0 GHz, closed at the slow corner with aging for a 15-year
 automotive mission profile.
 
-RTL status: trial netlist; RTL not frozen.
+RTL status: frozen at commit bb82df4 (section RTL freeze). Layout status: see the
+README's targets table, which names the run and commit of every figure.
 
 Ports, register map, commands, the ordering of requests and the outcome of
 each reset are fixed in the interface note (*Narew-ACL interface*). This
@@ -449,6 +450,11 @@ shift   100 MHz   100 MHz   held at 1  4.0 ns in and out on every port
 - Scan ports sit on the west edge on M4. Chains are stitched by location to
   keep shift paths short, and shift hold is repaired against the 10 ps hold
   uncertainty.
+- Once the clock tree is built, each chain is stitched again leaf by leaf, with
+  the same members, ports and length, so that a link joins two flip-flops on
+  different leaf clock nets only where one leaf's group ends. Links across
+  leaves need hold buffers wherever the two leaves' arrivals differ. The tree
+  stage writes the final order to ``scan_chains_cts.txt``.
 
 Power grid
 ----------

@@ -1,0 +1,179 @@
+r13: closure run
+================
+
+r12 passed every sign-off check but electrical, with thin margins. This record
+gives the causes read on r12's databases, the fixes, and the clean run r13
+that tests them: ``make signoff NUM_CORES=12 RECORD=1`` in a fresh clone with
+an empty build folder, which also builds the views and runs the own checks.
+
+Causes read on r12
+------------------
+
+The analysis loaded r12's databases read-only, with the SS libraries, the
+slow role of the functional constraints and r12's extracted SPEF. It
+reproduced sign-off's 45 slew pins, its worst setup slacks and the clock layer
+share exactly.
+
+Slew. The 45 pins sit on 21 nets. No net was lengthened by the ECO's reroute:
+every net routed in both r12's ``route.odb`` and its final database kept its
+length within 2.3 um.
+
+=======================================================  ====  ====
+Class                                                    Nets  Pins
+=======================================================  ====  ====
+single load of a repair buffer far away                  12    14
+lengthened by the ECO's reroute                          0     0
+ECO BUFx2 wire buffer, fanout 2 to 5, 47 to 56 um apart  5     22
+multi-load placement buffer on a long route              3     6
+scan-enable net, BUFx10 and 24 SE loads                  1     3
+=======================================================  ====  ====
+
+The worst pin, ``_55146_/A2`` (180.5 ps), is the only load of ``place19588``
+(BUFx24), 89 um away and routed over 196.7 um. ``place19333`` (BUFx3) drives
+one load 37 um away over 155 um of M2 and M3. Ten of the twelve single-load
+nets carried such detours from r12's detailed route, 1.0 to 4.2 times their
+pins' span, and the ECO's ``repair_design`` does not see a detour, since it
+buffers by the pins' tree. Seven nets were made by that same repair, whose
+BUFx2 wire buffers ended up driving 62 to 75 um after legalization and the
+reroute. Placement's repair had run without a wire-length bound, so the
+command's own 151 um applied.
+
+Hold. Both stages name their hold buffers ``hold*``. Each buffer was followed
+through the buffers after it to the pins it reaches.
+
+====================  =====  =========  ==========  =====  =====
+Stage                 SRAM   Scan (SI)  Functional  Mixed  Total
+====================  =====  =========  ==========  =====  =====
+tree (r12)            169    3,069      675         168    4,081
+ECO (r12)             6      168        13          33     220
+====================  =====  =========  ==========  =====  =====
+
+Of the 7,391 chain links, 5,540 joined flip-flops on two different leaf clock
+nets, because the chains were stitched by location before the tree. Every SI
+pin with a hold buffer but seven (first flops of their chains) sat on such a
+link, and none of the 1,851 links within one leaf needed a buffer. Both
+stages also repaired hold with the aged derate at FF, which sign-off does not
+check (it checks FF fresh).
+
+Setup. Twelve of the 20 worst endpoints start at ``u_reg_core.cfg_addr`` and
+end at the configuration read registers of both stages, and one at a
+profile-mask clock-gate enable (the worst, +11.7 ps). Start and end lie 16 to
+95 um apart, so distance is not the cause. The paths pass 8 to 14 repair
+buffers of the address fanout, and the launch clock at ``u_reg_core``
+(282.5 ps) is 58 ps later than the capture at the read registers and 122 ps
+later than at the clock gate.
+
+Clock layer share. 810.7 um of r12's 8,576.2 um of trunk wire lay below M6:
+557.2 um of via landing within 1 um of some 1,800 trunk pins (about 0.31 um a
+pin), 182.8 um of longer jogs from a pin, and 70.7 um of trunk wire that the
+router moved off M6 and M7. The share is set by the pin count, not by the
+router leaving the trunk layers.
+
+Clock transition. The extended timing report found 11 clock pins over 50 ps
+at SS on r12's extracted wires (worst 65.5 ps at ``clkbuf_gate_tap_8/A``), on
+three nets whose driver was already a BUFx24. Sign-off lists none: with
+propagated clocks OpenSTA applies the data-path limit to the clock network,
+so the 50 ps requirement is checked only by the project's own scripts. The
+project's clock check of r12 had read no SPEF back and so reported 32.6 ps.
+
+Fixes
+-----
+
+- Placement, scan stitching, the tree and the ECO repair with a wire-length
+  bound of 50 um, derived in the specification from a BUFx4 at SS on M2
+  (commit 7434001).
+- Global routing keeps back M2 0.3 and M3 0.2 instead of M2 0.5, M3 0.4 and
+  M4 0.3. On r12's tree database, setup at global route read +5.2 ps against
+  -84.0 ps, both without overflow.
+- The ECO stage runs in rounds: extraction in a session of its own, whose
+  SPEF the repair session reads; ``repair_design`` with the bound and without
+  BUFx2; a BUFx4 at the centre of the late loads of every net still over 81 ps
+  (90 ps less 10%); setup repair; hold repair fresh at both corners with a
+  5 ps margin, and aged again only where SS then misses; legalization of new
+  and resized cells only; then only the changed nets are routed again. Rounds
+  go on until no miss is left, a round gains nothing, or three rounds have
+  run.
+- After the tree, each scan chain is stitched again leaf by leaf with the
+  same members, ports and length (``flow/scan_reorder.tcl``). On r12's tree
+  this cut the cross-leaf links from 5,540 to 1,164 and the FF hold
+  violations before repair from 2,337 to 1,181. The chain order goes to
+  ``scan_chains_cts.txt``, which the scan shift check now reads. The chain
+  links grow from 19.6 mm to 25.7 mm in all.
+- The tree stage repairs hold fresh at both corners and aged only where SS
+  misses (commit e40c767).
+- A clock net still over its slew target behind a BUFx24 is split by a second
+  BUFx24 beside the first that takes the far half of the loads (commit
+  7aa9bdc). On r12's tree estimate this took the pins over 45 ps from 53 to 11.
+- The clock check and the timing report read extracted wires back from a
+  SPEF.
+- Per-net layer assignment of long repair nets was not done: the installed
+  global router takes layer ranges for signal and clock nets only.
+
+The runs
+--------
+
+A first clean clone of commit 4e575a7 was stopped by hand in its scan
+stitching, 18 minutes in, to take the clock-net split and the own reports'
+SPEF read-back (commit 7aa9bdc). No stage had failed.
+
+r13 then ran ``make signoff NUM_CORES=12 RECORD=1`` in a fresh clone of
+7aa9bdc with an empty build folder. It stopped in the ECO stage, ten minutes
+into the first round's route: the router, over 1,556 changed nets with the
+other wires kept, ended 30% into its first pass with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_stage2.g_hmask\[1\].g_word\[1\].value\[19\]$_DFF_P_/SE does not have access point
+
+on a flip-flop that the round had not touched. New and moved cells had taken
+the access points of the pins beside them. Commit d749fcf routes again the
+nets of every cell within one row of a touched cell as well, and falls back to
+a full reroute of the round in a new session if the router still stops. It
+changes ``flow/eco.tcl`` only. The fix was pulled into the same clone and
+``make signoff`` started again there; the content stamps left every
+stage up to the detailed route as it was and reran the ECO stage and what
+follows. So r13 is not one uninterrupted run: its stages up to the detailed
+route ran from 7aa9bdc, the rest from d749fcf, whose earlier stages have the
+same content.
+
+Stages of r13 up to the detailed route
+--------------------------------------
+
+.. code-block:: text
+
+   place.log   CELLS 48321 placed cells (taps and macros excluded), 7014.7 um2, SLVT 2373 (4.9%)
+   place.log   SETUP SS -6.7 ps worst, -11.9 ps total
+   cts.log     SCAN REORDER total: cross-leaf links 5540 -> 1165, link length 19637 -> 25711 um
+   cts.log     HOLD BUFFERS 1192
+   cts.log     CLOCK core_clk 7285 pins, insertion 281.7 to 360.1 ps, spread 78.4 ps
+   cts.log     SETUP SS 5.6 ps worst, 0.0 ps total
+   groute.log  SETUP SS -21.3 ps worst, -37.1 ps total
+   groute.log  HOLD FF -1.0 ps worst, -1.0 ps total
+   route.log   ROUTE DRC 0 violations, antenna 0 nets, 0 unrouted nets
+
+Placement's setup at its estimate fell from +48.5 ps (r12) to -6.7 ps: the
+wire-length bound adds buffers on every net over 50 um, whose delay the
+estimate, with the average layer's RC, counts in full. The tree stage's repair
+brought it back to +5.6 ps, short of its 25 ps margin. With the lighter
+adjustment, setup lost 27 ps from the tree to global route, against 117 ps in
+r12, and global routing had no overflow.
+
+The tree stage inserted 1,192 hold buffers, against 4,081 in r12, after the
+chains were stitched again by leaf and hold was repaired fresh at FF.
+
+The detailed route met 17,096 markers after its first pass (r12: 13,511) and
+converged to 0 in 84 minutes on 12 threads: 17,096, 3,869, 2,977, 316, 119,
+55, 38, 35, 30, 28, 13, 9, 0.
+
+The tree stage's own estimate left four clock nets over its 45 ps target:
+
+.. code-block:: text
+
+   CLOCK TRANSITION 0 clock buffers made stronger, 0 nets split, 4 left over the target: clknet_split_15 60.2 ps,
+   clknet_split_8 57.3 ps, clknet_4_8_0_core_clk_regs 66.2 ps, clknet_0_reg_clk 48.4 ps
+
+Three of them are a BUFx24 and two clones of it, stacked at one spot, each
+driving one leaf buffer 80 to 117 um away: the split had halved the same far
+group of loads again and again, and a clone beside its driver cannot shorten
+the wire. The reg_clk port net, which the sizing does not reach, read 58.9 ps
+at the root buffer's input.

@@ -20,13 +20,16 @@ buffers and other logic in grey. Made by `make picture`.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
-report, a review or a failing test. Run r12 rebuilt everything with
-`make signoff` from a clean checkout, from the RTL to GDS and the hand-off
-views. The sign-off command ran every check in both modes at all corners.
-Routing, DRC, LVS and timing passed, and so did every other check except
-electrical: 45 data pins exceed the 90 ps transition limit at SS after the
-ECO stage's reroute. The project's own checks all passed. The one miss
-stands in `signoff/pending` with its figure.
+report, a review or a failing test. The figures below come from run r12, the
+last run that completed `make signoff` from a clean checkout (commits 3130880
+and 37a8af0). Its sign-off run passed every check except electrical: 45 data
+pins exceed the 90 ps transition limit at SS. The project's own timing report
+and clock check, which since then read their extracted wires back from a SPEF,
+also find 11 clock pins over the 50 ps clock limit at SS on r12's layout,
+which the sign-off command does not check. Both misses stand in
+`signoff/pending` and in the table. The closure run r13
+(`runs/r13_closure.rst`) carries the fixes; its figures replace these once it
+has finished.
 
 ## Targets
 
@@ -36,8 +39,8 @@ stands in `signoff/pending` with its figure.
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
 | Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +11.7 ps | sign-off, r12 |
 | Hold, aged at SS and fresh at FF | slack at least 0 | +20.4 ps at SS, +4.5 ps at FF | sign-off and timing report, r12 |
-| Maximum transition | 90 ps data, 50 ps clock | 45 data pins over at SS, worst 180.5 ps (missed); clock at most 32.6 ps | sign-off and clock check, r12 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 66.4 ps and 200.9 to 267.3 ps, extracted | clock check, r12 |
+| Maximum transition | 90 ps data, 50 ps clock | 45 data pins over at SS, worst 180.5 ps (missed); 11 clock pins over at SS, worst 65.5 ps (missed) | sign-off, and `scripts/timing_report.sh` on r12's database |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 67.8 ps and 256.3 to 324.1 ps, extracted | `scripts/clock_tree_check.sh` on r12's database |
 | Clock-tree wire on M6 and M7 | at least 90% | 90.5% of 8,576.2 um | `scripts/timing_report.sh`, r12 |
 | SLVT share of cells | at most 28% | 3.85% | r12 |
 | Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09 to r12 |
