@@ -23,6 +23,7 @@ set gate_region_pitch 80                       ;# microns, grid for grouping tap
 set gate_region_loads 6
 set deep_gate_delay 100                        ;# ps from a gate's clock pin to its latest register
 set clock_slew_target 45                       ;# ps, against the limit of 50 on clock nets
+set relay_distance 40                          ;# microns from a driver to a load that takes a relay
 set leaf_move_distance 30                      ;# microns
 set leaf_move_gain 15                          ;# ps
 set late_gate_limit 315                        ;# ps, latest register behind a gate before it moves
@@ -318,6 +319,57 @@ if {!$repair_step} {
     set buffer_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
     set split_count 0
+    set relay_count 0
+
+    # The reg_clk port drives the builder's root 40 um inside through the port's BUFx4
+    # driving cell, which read 59 ps at that root in r13 and is not a net the sizing below
+    # can reach. A root buffer beside the port takes the net, as for core_clk.
+    set port_net [[$block findBTerm reg_clk] getNet]
+    set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [centre [$block findBTerm reg_clk]] x y
+    set y [expr {$y > [[$block getDieArea] yMax] / 2 ? $y - round(2 * $dbu) : $y + round(2 * $dbu)}]
+    set register_root [add_buffer $root_buffer clkbuf_root_reg_clk [list $x $y] $port_net]
+    foreach iterm $port_loads {
+        $iterm disconnect
+        $iterm connect $register_root
+    }
+
+    # A net still over the target behind the strongest buffer is limited by its wire when
+    # loads sit more than relay_distance from the driver, which a stronger or cloned driver at
+    # the same spot does not help. Those loads move behind relay buffers spaced evenly towards
+    # their centre, at most trunk_spacing apart. In r13, three such nets each drove one leaf
+    # 80 to 117 um away and read 57 to 66 ps after four splits.
+    proc relay_clock_net {net driver} {
+        global dbu relay_distance trunk_spacing root_buffer relay_count
+        lassign [centre [$driver getInst]] x0 y0
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [$iterm getInst]] x y
+            if {abs($x - $x0) + abs($y - $y0) > $relay_distance * $dbu} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        if {![llength $far]} {
+            return 0
+        }
+        set x1 [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far])}]
+        set y1 [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        set stages [expr {max(1, int(ceil($length / $trunk_spacing)) - 1)}]
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set fraction [expr {double($stage) / ($stages + 1)}]
+            set location [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+            set net [add_buffer $root_buffer clkbuf_relay_$relay_count $location $net]
+            incr relay_count
+        }
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return 1
+    }
 
     # A net still over the target behind the strongest buffer is split: a second buffer of
     # that size beside it, fed from the same net, takes the half of the loads at one end of
@@ -361,6 +413,7 @@ if {!$repair_step} {
         refresh_timing
         set resized 0
         set split 0
+        set relayed 0
         set stuck {}
         foreach port {core_clk reg_clk} {
             set pending [list [[$block findBTerm $port] getNet]]
@@ -387,6 +440,8 @@ if {!$repair_step} {
                 if {$size >= 0 && $size < [llength $ladder] - 1} {
                     [$driver getInst] swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]]
                     incr resized
+                } elseif {$ladder eq $buffer_ladder && $size >= 0 && [relay_clock_net $net $driver]} {
+                    incr relayed
                 } elseif {$ladder eq $buffer_ladder && $size >= 0 && [split_clock_net $net $driver]} {
                     incr split
                 } else {
@@ -394,8 +449,8 @@ if {!$repair_step} {
                 }
             }
         }
-        puts "CLOCK TRANSITION $resized clock buffers made stronger, $split nets split, [llength $stuck] left over the target[expr {[llength $stuck] ? ": [join $stuck {, }]" : ""}]"
-        return [expr {$resized + $split}]
+        puts "CLOCK TRANSITION $resized clock buffers made stronger, $split nets split, $relayed relayed, [llength $stuck] left over the target[expr {[llength $stuck] ? ": [join $stuck {, }]" : ""}]"
+        return [expr {$resized + $split + $relayed}]
     }
 
     proc pin_slew {iterm} {
