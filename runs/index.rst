@@ -156,6 +156,17 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,652
+   * - :doc:`r13_closure` (r13)
+     - 7aa9bdc, ECO of d749fcf
+     - 4
+     - ECO stage, resumed after it stopped (DRT-1231)
+     - 48,321 after placement
+     - -21.3 (global route)
+     - -37.1
+     - -1.0
+     - 0
+     - 0 (detailed route)
+     - \-
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
@@ -179,3 +190,10 @@ A fourth run, on a clean clone of commit 3130880 (spread placement) with
 125 s). A fifth run, on a clean clone of commit c7a7dd6 after r12 was
 recorded, passed all seven steps in 25 minutes (function checks 201 s, flow
 914 s, flow checks 235 s, ``signoff --early`` 95 s).
+
+A sixth run, on a clean clone of commit 860e789 (function checks beside the
+flow, ``NUM_CORES=8`` split four and four, while r13 routed beside it),
+passed all seven steps in 1,280 s (function checks 322 s beside the flow,
+flow 1,126 s, flow checks 154 s, ``signoff --early`` 149 s, floorplan check
+62 s). The same script on a clone of 0e0272b with ten threads in all took
+1,242 s, against 1,488 s for the steps in sequence.

@@ -55,6 +55,31 @@ has finished.
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
 
+## Release
+
+Release 1.0 is not cut yet, and no commit carries a `v1.0` tag. The release
+needs one `make signoff` of a single commit from a clean checkout, followed by
+`make views` and `make own-checks` on its database. The closure run r13 was
+resumed after a fix to its ECO stage (`runs/r13_closure.rst`), so it cannot
+serve as that run, and it had not finished when these notes were written.
+
+Open items:
+
+- Data transitions over 90 ps at SS. r12 had 45 such pins, and r13's ECO
+  stage is meant to close them.
+- Clock transitions over 50 ps at SS. The sign-off command does not check
+  them, so `scripts/timing_report.sh` stands in. r12 had 11 such pins, and the
+  tree stage of r13 still left three nets over its target.
+- The timing models omit the derates. `doc/integration.rst` gives the margin
+  the top must add.
+- Thin margins. r12 had +11.7 ps of setup at SS, +4.5 ps of hold at FF and a
+  90.5% clock layer share.
+
+After d749fcf, from which r13's ECO stage ran, main also carries a change to
+the tree stage: relay buffers for long clock nets and a root buffer at the
+`reg_clk` port (commit c7afe72). So far it has run only through the tree
+stage.
+
 ## Tools
 
 The project needs, as installed on the build machine:
@@ -90,12 +115,14 @@ keeps 8 threads where the total allows and the function checks take the rest
 The stages of the flow are targets of their own (`synth`, `floorplan`, `pdn`,
 `scan`, `place`, then `stitch`, `cts`, `groute`, `route`, `eco`, `finish` and
 `gds`), each saving a database in `build/flow/` and rerun only when the content
-of its inputs changes. The `eco` stage repairs slew and hold on the extracted
-routed design and routes the touched nets again. `make views` writes the hand-off views (GDS, LEF, Liberty,
+of its inputs changes. The `eco` stage repairs slew, setup and hold on the
+extracted routed design in rounds, each with its extraction in a session of
+its own, and routes again only the changed nets and those of the cells beside
+them. `make views` writes the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC, see `doc/integration.rst`). `make own-checks` runs the
 project's checks of the final layout: aged timing at SS and fresh timing at FF
-with the clock layer share (`scripts/timing_report.sh`, the deliverable
-report), clock insertion and spread, SLVT share, outline and utilization, the
+in both modes, with transitions and the clock layer share
+(`scripts/timing_report.sh`, the deliverable report, also `make timing-report`), clock insertion and spread, SLVT share, outline and utilization, the
 M7 reservation on the routed wires, the four-state reset run and the scan
 shift simulation of the final netlist. `make signoff` builds everything up to
 the views, runs `signoff run signoff/narew_acl.toml` in both modes at both
