@@ -177,3 +177,18 @@ driving one leaf buffer 80 to 117 um away: the split had halved the same far
 group of loads again and again, and a clone beside its driver cannot shorten
 the wire. The reg_clk port net, which the sizing does not reach, read 58.9 ps
 at the root buffer's input.
+
+Not done in this round
+----------------------
+
+- The trunk nets are not held to M6 and M7 in the detailed route. The router
+  takes one layer range for all nets, and 557 of the 811 um below M6 in r12
+  were via landings at trunk pins, which no layer range removes. Only 71 um
+  was trunk wire moved off M6 and M7. Fewer trunk pins would raise the share.
+- No RTL change was made for the ``cfg_addr`` paths. The routed paths of r12
+  are short (16 to 95 um) and lose most of their time to the late launch clock
+  of ``u_reg_core`` and to the buffers of the address fanout, so a register
+  stage would not remove the cause. The clock arrival of the launching
+  registers is the next thing to change.
+- The relay buffers for long clock nets (commit c7afe72) came after r13's
+  tree. They have run only through the tree stage.
