@@ -178,6 +178,85 @@ group of loads again and again, and a clone beside its driver cannot shorten
 the wire. The reg_clk port net, which the sizing does not reach, read 58.9 ps
 at the root buffer's input.
 
+Own timing report on r13's routed database, before the ECO
+---------------------------------------------------------
+
+``scripts/timing_report.sh`` on r13's ``route.odb`` (4 threads, its own
+extraction), excerpt:
+
+.. code-block:: text
+
+   FAIL func SS setup: worst -8.1 ps (core_clk), 1 failing endpoints, total -8.1 ps
+   PASS func SS hold: worst +8.6 ps (core_clk), 0 failing endpoints, total 0.0 ps
+   FAIL func SS data transition: worst 106.6 ps at place24860/A, 88 pins over 90 ps
+   FAIL func SS clock transition: worst 54.6 ps at u_stage2.g_pmask[3].g_profile.g_word[2].value[10]$_DFF_P_/CLK, 3 pins over 50 ps
+   PASS func SS clock layers: 91.5% of 9416.9 um on M6 and M7 (at least 90%), 527 trunk nets, M2 152.3 um, M3 285.2 um, M4 214.4 um, M5 151.1 um, M6 4959.2 um, M7 3654.7 um
+   FAIL func FF hold: worst -8.3 ps (core_clk), 42 failing endpoints, total -118.3 ps
+   PASS func FF clock transition: worst 46.7 ps at u_stage2.g_pmask[3].g_profile.g_word[2].value[10]$_DFF_P_/CLK, 0 pins over 50 ps
+   PASS shift SS endpoints: 0 unconstrained, 7563 behind scan_en left out
+   FAIL shift FF hold: worst -8.3 ps (core_clk), 75 failing endpoints, total -192.2 ps
+   timing report: 21 checks, 9 failed, reports in /var/cache/narew_acl/me/r13_route_report
+
+The ECO stage exists to repair the setup, hold and data-transition misses of
+this database. The clock transitions are the tree's, which the ECO does not
+change: three pins at SS over 50 ps by up to 4.6 ps, against eleven by up to
+15.5 ps in r12.
+
+ECO stage of r13, as far as it ran
+----------------------------------
+
+Round 0 read 88 data pins over 90 ps at SS on the extracted wires (r12: 254).
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 133 slew violations.
+   [INFO RSZ-0037] Found 6 long wires.
+   [INFO RSZ-0038] Inserted 127 buffers in 114 nets.
+   ECO SPLITS 8 nets, 22 late loads
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0046] Found 123 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+   ECO ROUND 0: 3188 nets on neighbouring cells routed again
+   ECO ROUND 0: 290 new or resized cells, 0 removed, 4744 nets to route again
+
+The repair inserted 104 hold buffers, against 220 in r12's ECO. The route of
+the 4,744 nets passed its first two passes (12,409, then 1,456 markers) and
+stopped in the third, again with DRT-1231, on the D pin of
+``u_xbar.g_class[15].low_value[12]``, an untouched flip-flop that was not
+beside a touched cell. The stage then repaired round 0 again in a new session
+and routed every signal wire again from the guides (53,033 nets). That route
+met 17,175 markers after its first pass and was still running when this
+record was written. So the round figures, the final database, sign-off and
+the own checks of r13 do not exist yet.
+
+Before and after
+----------------
+
+==========================================  ===============  ===============
+Figure                                      r12              r13
+==========================================  ===============  ===============
+cells after placement                       47,414           48,321
+setup SS after placement (estimate)         +48.5 ps         -6.7 ps
+scan links across clock leaves              5,540            1,165
+hold buffers in the tree stage              4,081            1,192
+setup SS after the tree (estimate)          +32.7 ps         +5.6 ps
+setup SS at global route                    -84.0 ps         -21.3 ps
+router markers after pass 0                 13,511           17,096
+router passes to 0 markers                  5 (38 min, 14    13 (84 min, 12
+                                            threads)         threads)
+setup SS, routed, before the ECO            -16.7 ps         -8.1 ps
+hold FF fresh, routed, before the ECO       not measured     -8.3 ps
+data pins over 90 ps at SS, before the ECO  254              88
+worst data transition, before the ECO       not measured     106.6 ps
+clock pins over 50 ps at SS                 11 (final)       3 (routed)
+clock layer share                           90.5% (final)    91.5% (routed)
+hold buffers in the ECO's first round       220              104
+==========================================  ===============  ===============
+
+With the lighter adjustment the detailed route took 84 minutes on 12 threads,
+against r12's 38 on 14, while setup lost far less between the tree and the
+routed design.
+
 Not done in this round
 ----------------------
 

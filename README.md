@@ -12,11 +12,13 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Final database of run r12 (commit 37a8af0): the eight rule SRAMs along the
-north edge in facing pairs, the four counter banks in the south row, cells
-coloured by unit (blue stage 1, green stage 2, orange crossbar and metadata
-ring, red counters, purple register port, cyan issue and verdict queue) and
-buffers and other logic in grey. Made by `make picture`.*
+*Routed database of run r13 (commit 7aa9bdc), before its ECO stage: the
+eight rule SRAMs along the north edge in facing pairs, the four counter banks
+in the south row, cells coloured by unit (blue stage 1, green stage 2, orange
+crossbar and metadata ring, red counters, purple register port, cyan issue and
+verdict queue) and buffers and other logic in grey. Made by
+`scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
+does for the final database.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
@@ -28,8 +30,12 @@ and clock check, which since then read their extracted wires back from a SPEF,
 also find 11 clock pins over the 50 ps clock limit at SS on r12's layout,
 which the sign-off command does not check. Both misses stand in
 `signoff/pending` and in the table. The closure run r13
-(`runs/r13_closure.rst`) carries the fixes; its figures replace these once it
-has finished.
+(`runs/r13_closure.rst`) carries the fixes. It has no final database yet: its
+ECO stage stopped once on the router (DRT-1231), was fixed and resumed, and
+was still routing when these notes were written. On its routed database
+before the ECO, 88 data pins and 3 clock pins exceed their limits at SS (worst
+106.6 and 54.6 ps), setup reads -8.1 ps at SS and hold -8.3 ps at FF, which
+the ECO stage exists to repair, and the clock layer share is 91.5%.
 
 ## Targets
 
