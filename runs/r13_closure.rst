@@ -179,7 +179,7 @@ the wire. The reg_clk port net, which the sizing does not reach, read 58.9 ps
 at the root buffer's input.
 
 Own timing report on r13's routed database, before the ECO
----------------------------------------------------------
+----------------------------------------------------------
 
 ``scripts/timing_report.sh`` on r13's ``route.odb`` (4 threads, its own
 extraction), excerpt:
@@ -256,6 +256,15 @@ hold buffers in the ECO's first round       220              104
 With the lighter adjustment the detailed route took 84 minutes on 12 threads,
 against r12's 38 on 14, while setup lost far less between the tree and the
 routed design.
+
+Checks from the project checkout
+--------------------------------
+
+``signoff run signoff/narew_acl.toml --only lock,design`` from the project
+checkout, with the locked limits beside it and the outline now among them as
+a goal on die area, gave ``PASS lock 2 of 2 items passed`` and
+``PASS design 14 of 14 items passed``. CI on a clean clone of commit 860e789
+passed all seven steps (``runs/index.rst``).
 
 Not done in this round
 ----------------------
