@@ -46,7 +46,12 @@ Stage                 SRAM   Scan (SI)  Functional  Mixed  Total
 ====================  =====  =========  ==========  =====  =====
 tree (r12)            169    3,069      675         168    4,081
 ECO (r12)             6      168        13          33     220
+tree (r13)            156    497        461         78     1,192
 ====================  =====  =========  ==========  =====  =====
+
+The r13 row comes from the same tracing on r13's ``cts.odb`` with its
+``scan_chains_cts.txt``: of the 1,165 links across leaves left after the
+reorder, 345 carry hold buffers, and no link within a leaf does.
 
 Of the 7,391 chain links, 5,540 joined flip-flops on two different leaf clock
 nets, because the chains were stitched by location before the tree. Every SI
