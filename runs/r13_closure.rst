@@ -207,8 +207,8 @@ this database. The clock transitions are the tree's, which the ECO does not
 change: three pins at SS over 50 ps by up to 4.6 ps, against eleven by up to
 15.5 ps in r12.
 
-ECO stage of r13, as far as it ran
-----------------------------------
+ECO stage of r13
+----------------
 
 Round 0 read 88 data pins over 90 ps at SS on the extracted wires (r12: 254).
 
@@ -228,11 +228,23 @@ The repair inserted 104 hold buffers, against 220 in r12's ECO. The route of
 the 4,744 nets passed its first two passes (12,409, then 1,456 markers) and
 stopped in the third, again with DRT-1231, on the D pin of
 ``u_xbar.g_class[15].low_value[12]``, an untouched flip-flop that was not
-beside a touched cell. The stage then repaired round 0 again in a new session
-and routed every signal wire again from the guides (53,033 nets). That route
-met 17,175 markers after its first pass and was still running when this
-record was written. So the round figures, the final database, sign-off and
-the own checks of r13 do not exist yet.
+beside a touched cell. The stage then repaired round 0 again in a new session,
+with the same result, and routed every signal wire again from the guides
+(53,033 nets). That route converged in 61 minutes on 12 threads: 17,175,
+3,864, 2,821, 228, 93, 35, 24, 21, 21, 21 and 0 markers. Round 1 extracted the
+result in its own session and found nothing left to repair:
+
+.. code-block:: text
+
+   ECO ROUND 0: 88 slew, setup SS -8.1 ps, hold SS 8.6 ps, hold FF -8.3 ps, 290 changes
+   ECO ROUND 1: 0 slew, setup SS 3.7 ps, hold SS 12.8 ps, hold FF 2.9 ps, 0 changes
+   ECO eco_round1.odb is the stage's result
+
+Hold at FF is read fresh and at SS aged, as sign-off reads them. The slew
+count is the timer's, which leaves clock pins out (see the clock transition
+above). So the incremental route of the changed nets did not hold on this
+design: both attempts stopped on pins that no change had touched, and the
+full reroute carried the round.
 
 Before and after
 ----------------
@@ -256,6 +268,10 @@ worst data transition, before the ECO       not measured     106.6 ps
 clock pins over 50 ps at SS                 11 (final)       3 (routed)
 clock layer share                           90.5% (final)    91.5% (routed)
 hold buffers in the ECO's first round       220              104
+ECO repair rounds                           1, full reroute  1, full reroute
+setup SS, after the ECO (stage's figure)    +11.7 ps         +3.7 ps
+hold FF fresh, after the ECO                +4.5 ps          +2.9 ps
+data pins over 90 ps at SS, after the ECO   45               0
 ==========================================  ===============  ===============
 
 With the lighter adjustment the detailed route took 84 minutes on 12 threads,
