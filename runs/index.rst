@@ -157,16 +157,16 @@ figure that the run did not produce.
      - 0
      - 7,652
    * - :doc:`r13_closure` (r13)
-     - 7aa9bdc, ECO of d749fcf
+     - 7aa9bdc, ECO and after of d749fcf
      - 4
-     - ECO stage, resumed after it stopped (DRT-1231)
-     - 48,321 after placement
-     - -21.3 (global route)
-     - -37.1
-     - -1.0
+     - GDS, views and sign-off, resumed once in the ECO stage
+     - 51,410
+     - +3.7
      - 0
-     - 0 (detailed route)
-     - \-
+     - +2.3
+     - 0
+     - 0
+     - 7,546
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

@@ -246,6 +246,80 @@ above). So the incremental route of the changed nets did not hold on this
 design: both attempts stopped on pins that no change had touched, and the
 full reroute carried the round.
 
+Sign-off of r13
+---------------
+
+``signoff run signoff/narew_acl.toml -j 12 --record`` ran in both modes at
+SS, TT and FF in 21 minutes. The verdict was SIGNOFF FAIL, 26 checks passed
+and one failed:
+
+=============  ==========================================================
+Check          Result
+=============  ==========================================================
+passed         size, structure, design, bench, crossings, coverage,
+               equiv, placement, grid, lvs, parasitics, macros, slack,
+               corners, gatesim, power, mutants, exceptions, constrained,
+               clocks, sdc, routing, ir, rtl, drc, goals
+electrical     13 of 14 items passed. The one failure was the pending row
+               left from r12: ``nothing fails under the pending row
+               narew_acl:electrical: remove the row``
+timing         setup +3.7 ps at SS, hold +12.8 ps at SS and +2.3 ps at FF,
+               the same in shift mode at FF
+power, ir      101.3 mW (macros' power assumed, so an estimate), static
+               drop 1.30% (9.1 mV) on VDD
+not run        lock (no lock folder beside the clone), antenna (no rules in
+               the kit), frozen, rebuilt, levels, faults; record wrote 17
+               figures to ``runs/signoff.csv``
+=============  ==========================================================
+
+The goals check passed the locked die area. The row was then removed from
+the clone's ``signoff/pending`` (the same file as on main after this run) and
+electrical was run again on its own, with its own ``--out``:
+ELECTRICAL_RESULT
+
+Own checks on r13's final database
+----------------------------------
+
+The own checks ran beside the sign-off run from the same clone and commit,
+with their own output folders.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+timing report, func SS     PASS: setup +3.7 ps, hold +12.8 ps, data transition
+                           86.6 ps at most
+timing report, func FF     PASS: setup +249.6 ps, hold +2.3 ps
+timing report, clocks      FAIL: 3 clock pins over 50 ps at SS, worst 54.6 ps
+                           at a ``u_stage2.g_pmask[3]`` register's CLK; 46.8 ps
+                           at most at FF
+timing report, shift FF    FAIL: hold -3.2 ps on 30 endpoints, from header
+                           inputs to D pins of the metadata ring. The report
+                           times shift mode with ``scan_en`` free, a superset
+                           that includes the functional D paths; sign-off,
+                           with ``scan_en`` held at 1, reads +2.3 ps
+clock layer share          PASS: 91.2% of 9,419.1 um on M6 and M7, 527 trunk
+                           nets
+clock insertion, spread    core_clk 264.5 to 328.5 ps, spread 64.0 ps; reg_clk
+                           100.9 to 111.8 ps, spread 10.8 ps; FAIL on clock
+                           transition, one load of each clock over 50 ps
+                           (54.6 ps, and 51.4 ps at ``clkbuf_0_reg_clk/A``)
+SLVT share                 PASS: 2,563 of 51,410 cells, 4.99%
+outline and utilization    PASS: ratio 1.5000, 50.22%, 42,578.2656 um2
+M7 reservation on wires    PASS: 0 offenders
+four-state reset run       PASS
+scan shift, final netlist  PASS: 8 chains, 7,399 flops, 127,745 checks, with
+                           ``scan_chains_cts.txt``
+hand-off views             PASS: every check of ``scripts/check_views.tcl``,
+                           1,317 of 1,317 reserved M7 tracks free
+=========================  ===================================================
+
+The clock transition miss is the tree's: the nets are the ones the tree stage
+left over its target (see above). Commit c7afe72 addresses them, after this
+run. The shift-mode hold figure of the own report is pessimistic by design,
+and the superset should give way to a shift session in which the clock gates
+pass the clock, for example with the gates' SE pins free and ``scan_en``
+held at 1 on the flip-flops only.
+
 Before and after
 ----------------
 
@@ -265,14 +339,26 @@ setup SS, routed, before the ECO            -16.7 ps         -8.1 ps
 hold FF fresh, routed, before the ECO       not measured     -8.3 ps
 data pins over 90 ps at SS, before the ECO  254              88
 worst data transition, before the ECO       not measured     106.6 ps
-clock pins over 50 ps at SS                 11 (final)       3 (routed)
-clock layer share                           90.5% (final)    91.5% (routed)
+clock pins over 50 ps at SS                 11 (final)       3 (final)
+clock layer share                           90.5% (final)    91.2% (final)
 hold buffers in the ECO's first round       220              104
 ECO repair rounds                           1, full reroute  1, full reroute
 setup SS, after the ECO (stage's figure)    +11.7 ps         +3.7 ps
 hold FF fresh, after the ECO                +4.5 ps          +2.9 ps
 data pins over 90 ps at SS, after the ECO   45               0
+setup SS, sign-off                          +11.7 ps         +3.7 ps
+hold FF, sign-off                           +4.5 ps          +2.3 ps
+instances without taps, fill, macros        53,424           51,410
+standard-cell area                          7,652 um2        7,546 um2
+power, sign-off                             101.0 mW         101.3 mW
+static IR drop                              1.46%            1.30%
 ==========================================  ===============  ===============
+
+The margins came out thinner than r12's. The ECO's first round repaired setup
+to a 3 ps and hold to a 5 ps margin on estimates for the changed nets, the
+full reroute then took back part of both, and round 1 found no miss, so it
+repaired nothing. A round that also restores the margins, not only removes
+misses, is the next change to the stage.
 
 With the lighter adjustment the detailed route took 84 minutes on 12 threads,
 against r12's 38 on 14, while setup lost far less between the tree and the

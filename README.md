@@ -22,20 +22,17 @@ does for the final database.*
 
 **Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
 outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
-report, a review or a failing test. The figures below come from run r12, the
-last run that completed `make signoff` from a clean checkout (commits 3130880
-and 37a8af0). Its sign-off run passed every check except electrical: 45 data
-pins exceed the 90 ps transition limit at SS. The project's own timing report
-and clock check, which since then read their extracted wires back from a SPEF,
-also find 11 clock pins over the 50 ps clock limit at SS on r12's layout,
-which the sign-off command does not check. Both misses stand in
-`signoff/pending` and in the table. The closure run r13
-(`runs/r13_closure.rst`) carries the fixes. It has no final database yet: its
-ECO stage stopped once on the router (DRT-1231), was fixed and resumed, and
-was still routing when these notes were written. On its routed database
-before the ECO, 88 data pins and 3 clock pins exceed their limits at SS (worst
-106.6 and 54.6 ps), setup reads -8.1 ps at SS and hold -8.3 ps at FF, which
-the ECO stage exists to repair, and the clock layer share is 91.5%.
+report, a review or a failing test. The figures below come from run r13
+(`runs/r13_closure.rst`), a `make signoff` from a clean checkout whose stages
+up to the detailed route ran from commit 7aa9bdc and whose ECO stage stopped
+once, was fixed (commit d749fcf) and was resumed, so it was not one
+uninterrupted run. Its sign-off passed every check that applies except
+electrical, which failed only on the pending row left from r12, since no data
+pin exceeds its limit any more; electrical run again with that row removed is
+given in the record. The project's own checks pass except the 50 ps limit on
+clock nets at SS, which the sign-off command does not check: 3 clock pins
+exceed it by up to 4.6 ps. The hand-off views were built and checked from the
+same database.
 
 ## Targets
 
@@ -43,43 +40,44 @@ the ECO stage exists to repair, and the clock layer share is 91.5%.
 |---|---|---|---|
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit bb82df4 |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +11.7 ps | sign-off, r12 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +20.4 ps at SS, +4.5 ps at FF | sign-off and timing report, r12 |
-| Maximum transition | 90 ps data, 50 ps clock | 45 data pins over at SS, worst 180.5 ps (missed); 11 clock pins over at SS, worst 65.5 ps (missed) | sign-off, and `scripts/timing_report.sh` on r12's database |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 67.8 ps and 256.3 to 324.1 ps, extracted | `scripts/clock_tree_check.sh` on r12's database |
-| Clock-tree wire on M6 and M7 | at least 90% | 90.5% of 8,576.2 um | `scripts/timing_report.sh`, r12 |
-| SLVT share of cells | at most 28% | 3.85% | r12 |
-| Outline | 1.5:1 from 50% utilization | 252.72 x 168.48 um, 50.22%, frozen | r09 to r12 |
-| Placed instances | about 50,000 | 53,424, taps, fill and macros excluded | r12 |
-| Static IR drop per rail | at most 2% | 1.46% (10.2 mV) at 101.0 mW | sign-off, r12 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout | M7 check, r12 |
-| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r12 |
-| Global-route overflow | none | 0 | r12 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r12 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r12 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.7 ps | sign-off, r13 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +12.8 ps at SS, +2.3 ps at FF | sign-off, r13 |
+| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 86.6 ps at SS; clock: 3 pins over at SS, worst 54.6 ps (missed) | sign-off, and `scripts/timing_report.sh`, r13 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | 64.0 ps and 264.5 to 328.5 ps (core_clk), extracted | `scripts/clock_tree_check.sh`, r13 |
+| Clock-tree wire on M6 and M7 | at least 90% | 91.2% of 9,419.1 um, 527 trunk nets | `scripts/timing_report.sh`, r13 |
+| SLVT share of cells | at most 28% | 4.99% (2,563 of 51,410) | r13 |
+| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r13 |
+| Placed instances | about 50,000 | 51,410, taps, fill and macros excluded | r13 |
+| Static IR drop per rail | at most 2% | 1.30% (9.1 mV) at 101.3 mW, estimate (assumed macro power) | sign-off, r13 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r13 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r13 |
+| Global-route overflow | none | 0 | r13 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r13 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r13 |
 
 The run records in `runs/` give the figures with their report lines, and
 `signoff/pending` lists every target that is not met yet with its reason.
 
 ## Release
 
-Release 1.0 is not cut yet, and no commit carries a `v1.0` tag. The release
-needs one `make signoff` of a single commit from a clean checkout, followed by
-`make views` and `make own-checks` on its database. The closure run r13 was
-resumed after a fix to its ECO stage (`runs/r13_closure.rst`), so it cannot
-serve as that run, and it had not finished when these notes were written.
+Release 1.0 is not cut, and no commit carries a `v1.0` tag. The release needs
+one uninterrupted `make signoff` of a single commit from a clean checkout,
+followed by `make views` and `make own-checks` on its database. r13 came close
+but was resumed once in its ECO stage, and one own check fails.
 
 Open items:
 
-- Data transitions over 90 ps at SS. r12 had 45 such pins, and r13's ECO
-  stage is meant to close them.
-- Clock transitions over 50 ps at SS. The sign-off command does not check
-  them, so `scripts/timing_report.sh` stands in. r12 had 11 such pins, and the
-  tree stage of r13 still left three nets over its target.
+- Clock transitions over 50 ps at SS: 3 pins in r13, worst 54.6 ps. The
+  sign-off command does not check them, so `scripts/timing_report.sh` stands
+  in.
+- Thin margins in r13: +3.7 ps of setup at SS and +2.3 ps of hold at FF. The
+  clock layer share is 91.2%.
 - The timing models omit the derates. `doc/integration.rst` gives the margin
   the top must add.
-- Thin margins. r12 had +11.7 ps of setup at SS, +4.5 ps of hold at FF and a
-  90.5% clock layer share.
+- The own report's shift-mode timing leaves `scan_en` free, and so reads hold
+  on functional input paths that shift mode never uses (-3.2 ps in r13, while
+  sign-off reads +2.3 ps).
+- `doc/integration.rst` still carries r12's figures.
 
 After d749fcf, from which r13's ECO stage ran, main also carries a change to
 the tree stage: relay buffers for long clock nets and a root buffer at the
