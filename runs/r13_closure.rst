@@ -275,7 +275,9 @@ not run        lock (no lock folder beside the clone), antenna (no rules in
 The goals check passed the locked die area. The row was then removed from
 the clone's ``signoff/pending`` (the same file as on main after this run) and
 electrical was run again on its own, with its own ``--out``:
-ELECTRICAL_RESULT
+``PASS electrical 13 of 13 items passed`` (``SIGNOFF PARTIAL``, since only
+that check ran). So every check that applies passed on r13's database, but in
+two runs of the command, and no single run printed SIGNOFF PASS.
 
 Own checks on r13's final database
 ----------------------------------

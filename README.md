@@ -28,8 +28,9 @@ up to the detailed route ran from commit 7aa9bdc and whose ECO stage stopped
 once, was fixed (commit d749fcf) and was resumed, so it was not one
 uninterrupted run. Its sign-off passed every check that applies except
 electrical, which failed only on the pending row left from r12, since no data
-pin exceeds its limit any more; electrical run again with that row removed is
-given in the record. The project's own checks pass except the 50 ps limit on
+pin exceeds its limit any more. Run again on its own with that row removed,
+electrical passed, so every applicable check passed on r13's database, though
+no single sign-off run printed SIGNOFF PASS. The project's own checks pass except the 50 ps limit on
 clock nets at SS, which the sign-off command does not check: 3 clock pins
 exceed it by up to 4.6 ps. The hand-off views were built and checked from the
 same database.
