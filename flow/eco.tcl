@@ -31,10 +31,14 @@ if {$step eq "rounds"} {
     while 1 {
         run_step extract $round
 
-        # The router can still stop on a pin without an access point (DRT-1231), and then
-        # the round is repaired again in a new session and every signal wire is routed
-        # again from the guides, as r12 did.
-        if {[catch {run_step repair $round} message]} {
+        # The router can stop on a pin without an access point (DRT-1231) when it routes
+        # only the changed nets, and then the round is repaired again in a new session and
+        # every signal wire is routed again from the guides (eco_reroute in settings.tcl).
+        if {$eco_reroute eq "all"} {
+            run_step repair $round all
+        } elseif {$eco_reroute ne "changed"} {
+            error "eco_reroute is $eco_reroute, not changed or all"
+        } elseif {[catch {run_step repair $round} message]} {
             puts "ECO ROUND $round stopped ($message), repaired again with every signal wire routed again"
             run_step repair $round all
         }

@@ -45,6 +45,11 @@ set eco_hold_margin 5                          ;# ps, at the corners and ages th
 set eco_slew_margin 10                         ;# percent of the slew and capacitance limits
 set eco_split_buffer BUFx4_ASAP7_75t_R
 set eco_dont_use {BUFx2_ASAP7_75t_*}
+# Which signal wires a round routes again: "changed" (the changed nets and those of the
+# cells beside them) or "all" (every signal wire, from the guides). In r13 both attempts of
+# the changed nets stopped on DRT-1231 at pins that no change had touched, 10 and 20
+# minutes in, and the full reroute converged in 61 minutes, so "all" is the default.
+set eco_reroute all
 
 # M7 RESERVATION
 # Tracks are counted from the die's origin at the platform's M7 offset and pitch.
