@@ -65,3 +65,26 @@ scan shift simulation        stitched r05 netlist with flops 10 and 20    12 mis
 
 The M7 check also fails on a database that has no signal wire on M7, so it
 cannot pass on a layout that was never routed.
+
+The hand-over timing report
+---------------------------
+
+``scripts/timing_report.sh`` was run the same way, after its shift session was
+changed to hold ``scan_en`` on the scan flip-flops' SE pins (commit of this
+section), on r13's final database and its own SS and FF extractions.
+
+===========================  ===========================================  ==============================================
+Check                        Bad input                                    Result
+===========================  ===========================================  ==============================================
+timing report                missing database                             ``FAIL missing database``, exit 1
+(``timing_report.sh``)
+timing report                sign-off configuration copy without the      ``FAIL mode shift missing from ...``, exit 1
+                             shift mode
+timing report, one session   shift constraints copy that holds the scan   ``FAIL shift FF: ... sets a case analysis on
+(``timing_report.tcl``)      enable as ``set_case_analysis 1 scan_en``    scan_en in a form the report does not copy``,
+                                                                          exit 1
+===========================  ===========================================  ==============================================
+
+On the unchanged shift constraints the same session printed ``PASS shift FF
+hold: worst +2.3 ps``, the figure that sign-off gave for r13, where the earlier
+session, with ``scan_en`` left free, had read -3.2 ps.

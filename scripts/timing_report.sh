@@ -105,7 +105,7 @@ while read -r mode sdc; do
         fi
         grep -E "^TIMING $mode $corner " "$log"
         forms=(
-            "endpoints: [0-9]+ unconstrained(, [0-9]+ behind [^ ]+ left out)?(, such as .+)?"
+            "endpoints: [0-9]+ unconstrained(, [0-9]+ clock-gate SE pins left out)?(, such as .+)?"
             "setup: worst $number ps \\([^()]+\\), [0-9]+ failing endpoints, total $number ps"
             "hold: worst $number ps \\([^()]+\\), [0-9]+ failing endpoints, total $number ps"
             "data transition: worst $number ps at [^ ]+, [0-9]+ pins over [0-9]+ ps"

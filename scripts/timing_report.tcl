@@ -97,27 +97,74 @@ if {$spef ne ""} {
 }
 read_spef $spef
 
+# SCAN ENABLE
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which leaves
+# the gated registers untimed in shift mode, and the port budgets would then count from
+# the mean arrival of the other registers alone. A constraints file that holds the scan
+# enable port at 1 is therefore read from a run-time copy in which that line holds the pins
+# that the port reaches through buffers instead: every scan flip-flop's SE is held at 1, as
+# in shift, and the clock gates' SE pins are left free, so that the gated registers are
+# clocked when the budgets are set. Paths from the port itself are not timed, as under the
+# case analysis, and the free clock-gate SE pins are left out of the endpoint count.
+set ::scan_flop_enable_pins {}
+set gate_enable_pins [dict create]
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+        if {[is_repeater $inst]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+            dict set gate_enable_pins $name 1
+        } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+            lappend ::scan_flop_enable_pins $name
+        } else {
+            stop "$scan_enable_port reaches $name ($master), neither a scan flip-flop's SE nor a clock gate"
+        }
+    }
+}
+if {![llength $::scan_flop_enable_pins] || ![dict size $gate_enable_pins]} {
+    stop "$scan_enable_port reaches [llength $::scan_flop_enable_pins] scan flip-flops and [dict size $gate_enable_pins] clock gates"
+}
+set held_form "^\\s*set_case_analysis\\s+1\\s+\\\[get_ports\\s+$scan_enable_port\\\]\\s*$"
+set scan_note ""
+set sdc_files {}
+foreach file $constraints {
+    set input [open $file]
+    set lines [split [read $input] \n]
+    close $input
+    set held [lsearch -all -regexp $lines $held_form]
+    set other [lsearch -all -regexp $lines "set_case_analysis.*$scan_enable_port"]
+    if {[llength $other] != [llength $held] || [llength $held] > 1} {
+        stop "$file sets a case analysis on $scan_enable_port in a form the report does not copy"
+    }
+    if {[llength $held]} {
+        set copy $out/[file rootname [file tail $file]]_pins.sdc
+        set output [open $copy w]
+        puts $output "# Run-time copy of $file by scripts/timing_report.tcl: the case analysis on"
+        puts $output "# $scan_enable_port is held on the scan flip-flops' SE pins instead of the port."
+        puts $output [join [lreplace $lines [lindex $held 0] [lindex $held 0] \
+            "set_case_analysis 1 \[get_pins \$::scan_flop_enable_pins\]" \
+            "set_false_path -from \[get_ports $scan_enable_port\]"] \n]
+        close $output
+        lappend sdc_files $copy
+        set scan_note ", $scan_enable_port held at 1 on [llength $::scan_flop_enable_pins] scan flip-flops and left free on [dict size $gate_enable_pins] clock gates"
+    } else {
+        lappend sdc_files $file
+    }
+}
+
 # The port budgets count from the mean clock arrival, so the constraints are read
 # once the parasitics are in place. The SPEF is then read again, because the timer
 # keeps the reduced net models from before the constraints' loads and drivers.
-foreach file $constraints {
+foreach file $sdc_files {
     read_sdc $file
 }
 read_spef $spef
-
-# SCAN ENABLE
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which leaves
-# the gated registers untimed in shift mode. The scan enable is left free there instead, so
-# shift and functional paths are timed together at the shift clocks. That is pessimistic
-# for setup, and hold does not depend on the period. The enable stays high through shift,
-# so paths from the port itself are not timed, as under the case analysis.
-set scan_enable [sta::get_port_pin [get_ports $scan_enable_port]]
-set scan_note ""
-if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
-    unset_case_analysis [get_ports $scan_enable_port]
-    set_false_path -from [get_ports $scan_enable_port]
-    set scan_note ", $scan_enable_port left free (shift and functional paths at the shift clocks)"
-}
 
 # Recovery, removal and clock gating checks count, as in signoff.
 sta::set_recovery_removal_checks_enabled 1
@@ -176,26 +223,12 @@ if {[llength $open_pins] != $open_endpoints} {
     stop "unconstrained endpoint report lists [llength $open_pins] pins for $open_endpoints"
 }
 
-# With the scan enable free, its own endpoints (the SE pins) are left out, as they are
-# constant under the case analysis.
+# The clock gates' SE pins, left free above, are constant under the case analysis, so
+# they are left out.
 set scan_note_endpoints ""
 if {$scan_note ne ""} {
-    set held [dict create]
-    set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_repeater $inst]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } else {
-                dict set held [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
-            }
-        }
-    }
-    set open_pins [lmap name $open_pins {expr {[dict exists $held $name] ? [continue] : $name}}]
-    set scan_note_endpoints ", [expr {$open_endpoints - [llength $open_pins]}] behind $scan_enable_port left out"
+    set open_pins [lmap name $open_pins {expr {[dict exists $gate_enable_pins $name] ? [continue] : $name}}]
+    set scan_note_endpoints ", [expr {$open_endpoints - [llength $open_pins]}] clock-gate SE pins left out"
     set open_endpoints [llength $open_pins]
 }
 puts [format "%s %s %s endpoints: %d unconstrained%s%s" [verdict [expr {$open_endpoints > 0}]] $mode $corner \
