@@ -88,7 +88,7 @@ covered by at least one run, so no row is open.
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
-       unknown, which made the first read address unknown and spoilt a whole
+       unknown, which made the first read address unknown and corrupted a whole
        macro.
      - moderate
      - The synchronized reset is ORed into every clock-gate enable.

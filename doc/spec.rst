@@ -11,7 +11,7 @@ ASAP7 at 1.0 GHz, closed at the slow corner with aging for a 15-year
 automotive mission profile.
 
 RTL status: frozen at commit bb82df4 (section RTL freeze). Layout status: see the
-README's targets table, which names the run and commit of every figure.
+README's targets table, which names the run of every figure.
 
 Ports, register map, commands, the ordering of requests and the outcome of
 each reset are fixed in the interface note (*Narew-ACL interface*). This
@@ -57,8 +57,8 @@ Lookup). This answers two faults of a single address for all ways (DR-1, DR-2):
   rules can be placed, and the first overflow comes far earlier. With an
   address per way, each rule has four candidate entries, and software moves
   rules between ways (cuckoo insertion) to make room. Placement with four
-  choices of one entry each fills to about 97%, some 1,000 of 1,024 rules,
-  before it fails. The reference model carries the same placement routine,
+  choices of one entry each is expected to fill to about 97%, some 1,000 of
+  1,024 rules, before it fails. The reference model carries the same placement routine,
   and its placement test reports the fill that we reach.
 - The polynomials must differ. A CRC is linear in its input, so for a fixed
   key length a different initial value only XORs one constant into every
@@ -70,7 +70,8 @@ Lookup). This answers two faults of a single address for all ways (DR-1, DR-2):
   first choices (0x07, 0x2F and 0x9B) had that factor, which tied the parity
   of their addresses together under equal masks. With 0x1D, 0x2B, 0x4D and
   0x87 the model's workload placement with eight profiles went from 982 to
-  1,000 of 1,024 rules in stage 1 and from 998 to 999 in stage 2.
+  1,000 of 1,024 rules in stage 1 and from 998 to 999 in stage 2 (model
+  placement test, commits f6567bc and 9a67e99).
 - A rule can be found only in a way whose hash ignores the bits that the
   rule masks out, so ``HMASK[w]`` must lie within the rule's profile mask.
   With one hash mask per stage, a single wildcard rule shrinks the mask to the
@@ -276,14 +277,20 @@ initialization misses. ``hdr_ready`` stays low, register accesses wait, and
 ``STATUS`` bit 0 rises when the sequencer is done.
 
 No macro entry is read before it is written, and no address or write
-enable is unknown while chip enable is high. Assertions in the RTL and the
-four-state reset simulation check both.
+enable is unknown while chip enable is high. No RTL assertion checks either
+rule. The macro model sets the whole array to X on an unknown address or
+write enable with chip enable high, so such an access to a rule macro shows
+as an unknown verdict in the four-state reset simulation, which also requires
+every control output known after reset. That run does not read the counter
+banks, and a read before a write is caught only by the powerup testbench run
+with random macro content.
 
 The kit's simulation model of the macros ORs each write into the old word
 (DR-8). The project has a model of both macros with the kit's module and
 pin names. It writes the word as given, returns the old word on a write cycle
 as the kit's model does, drives an unknown output after a cycle with chip
-enable low, and spoils the whole array on an unknown address or write enable.
+enable low, and sets the whole array to X on an unknown address or write
+enable.
 It is named as the macros' model in the sign-off configuration and is used by
 all simulations of the project.
 
@@ -463,8 +470,9 @@ Power grid
   M9.
 - M5 and M6 straps bring it down. M5 straps cross the macros and reach their
   VDD and VSS pins on M4. M1 and M2 rails feed the cells.
-- M7 carries no power strap, because the reserved tracks (see Floorplan) must
-  stay free of any shape. Via stacks from M6 to M8 land on M7 only between
+- M7 carries one-track VDD and VSS straps on free tracks only, because a
+  wider strap cannot keep its distance from both neighbouring reserved tracks
+  (see Floorplan). Via stacks from M6 to M8 land on M7 only between
   reserved tracks and outside the clock trunks' track groups (DR-13).
 - Macro power is budgeted at 5 mW for each 256x128 and 3 mW for each 256x64
   macro, 8 x 5 + 4 x 3 = 52 mW, about 74 mA at the nominal 0.7 V before any
@@ -474,8 +482,7 @@ Power grid
   power, with the grid fed at the block's M9 pins. This is the block's own
   share. The drop of the top above the M9 pins adds to it and belongs to the
   top's budget.
-- Strap pitch and width are set in the power-grid script from the first drop
-  analysis of the placed design.
+- Strap pitch and width are set in the flow settings (power grid).
 
 Floorplan
 ---------
@@ -537,6 +544,9 @@ first placement checks the fill of the channels.
 Pins
 ~~~~
 
+The table is the plan. The placed positions of a run are in *Narew-ACL
+integration notes*, section Outline and pins.
+
 ======  ===============================================  ====  =====  ====================
 Edge    Ports                                            Pins  Layer  Place (x or y, um)
 ======  ===============================================  ====  =====  ====================
@@ -551,8 +561,8 @@ north   ``reg_*`` (with ``reg_clk``, ``reg_rst_n``,      86    M5     x 200 to 2
 west    ``scan_en``, ``scan_in``, ``scan_out``           17    M4     spread along the edge
 ======  ===============================================  ====  =====  ====================
 
-The 280 header pins over 96 um give one pin per 0.34 um, every seventh M5
-track.
+In the plan, the 280 header pins over 96 um give one pin per 0.34 um, every
+seventh M5 track.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -743,8 +753,7 @@ are generated by the model, kept with the project's test inputs, and name
 their generator.
 
 The self-checking top-level testbench is written from this specification and
-the interface note, independently of the RTL. Its runs take under 40 seconds
-together, and each ends with a pass or fail line.
+the interface note. Each run ends with a pass or fail line.
 
 =============  ===============================================  ================================
 Run            Stimulus                                         Checks
@@ -808,7 +817,7 @@ reads with arbitrary write data on the bus (runs regmap and mixed) catch a
 select register that a read overwrites. The mutants check then caught 29 of
 the 30 drawn mutants and 20 of the 20 in control logic, and coverage reached
 100% of lines and branches with one exclusion (the unused state code of the
-register core). One mutant survives: it raises the acknowledge of a rule
+register core), in the sign-off of r13. One mutant survives: it raises the acknowledge of a rule
 command one or two core cycles early. No port outcome that the interface note
 states can see this, because the acknowledge crosses a two-flop ``reg_clk``
 synchronizer, and the next access and every header accepted after the
@@ -833,6 +842,5 @@ with the 10% derate. The figures that rest on it are estimates:
   computed with it.
 
 The stage budgets under Timing budgets are read from the kit's Liberty tables
-and are estimates until the routed design measures the paths. The figures of the
-Size section and the verification figures above were measured in the runs
-they name; the rest of this document is not a measurement.
+and are estimates until the routed design measures the paths. Every measured figure in this
+document names the run or commit that made it.

@@ -171,7 +171,7 @@ figure that the run did not produce.
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
 
-CI was run once by hand on a clean clone of commit 23bb65c with an empty
+CI was run once on a clean clone of commit 23bb65c with an empty
 HOME, as `.ci/run` runs it: all seven steps passed in 29 minutes (function
 checks 185 s, model tests 4 s, reset run 2 s, flow through placement 1,123 s,
 flow checks 258 s, ``signoff --early`` 97 s, floorplan check 47 s). That is

@@ -219,7 +219,7 @@ clock layer share                      87.8%           90.5%
 Second repair round, a trial outside the flow
 ---------------------------------------------
 
-After r12 a second slew repair was tried by hand on r12's ECO database. The
+After r12 a second slew repair was tried outside the flow on r12's ECO database. The
 extraction ran in a session of its own, and a second session read that SPEF,
 ran ``repair_design`` (26 buffers in 36 nets, 5 cells resized), removed the
 wires of the 211 changed nets only, and routed them again. The router met no

@@ -117,7 +117,7 @@ Fixes
 The runs
 --------
 
-A first clean clone of commit 4e575a7 was stopped by hand in its scan
+A first clean clone of commit 4e575a7 was stopped in its scan
 stitching, 18 minutes in, to take the clock-net split and the own reports'
 SPEF read-back (commit 7aa9bdc). No stage had failed.
 
@@ -373,7 +373,7 @@ Checks from the project checkout
 checkout, with the locked limits beside it and the outline now among them as
 a goal on die area, gave ``PASS lock 2 of 2 items passed`` and
 ``PASS design 14 of 14 items passed``. CI on a clean clone of commit 860e789
-passed all seven steps (``runs/index.rst``).
+passed all seven steps (run table).
 
 Not done in this round
 ----------------------
