@@ -172,6 +172,13 @@ DIE_AREA_UM2 := 42578.2656
 timing-report: $(BUILD)/final.odb
 	scripts/timing_report.sh $(BUILD)/final.odb $(REPORT)
 
+# Figures of the integration notes, from the final database, its views and the SPEFs
+# that the timing report wrote. RUN names the run, as the tables print it.
+.PHONY: integration-figures
+integration-figures: $(BUILD)/final.odb
+	$(if $(RUN),,$(error RUN names the run, for example make integration-figures RUN=r14))
+	scripts/integration_figures.sh $(RUN) build $(REPORT)/integration $(REPORT)
+
 .PHONY: own-checks
 own-checks: $(BUILD)/final.odb
 	@mkdir -p $(REPORT)
