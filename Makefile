@@ -128,7 +128,8 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,flow/route.tcl)
 
 # ENGINEERING CHANGE
-# Slew and hold repair on the extracted routed design, then an incremental route.
+# Slew, setup and hold repair on the extracted routed design in rounds. Each round routes
+# every signal wire again, or only the changed nets with eco_reroute changed.
 $(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
 

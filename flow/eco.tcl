@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 # estimates of the earlier stages no longer hold. Each round extracts its input in a session
 # of its own, since extraction in the repair session drops the router's patches from the
 # database, and the router then met connectivity breaks on untouched nets (r12). The repair
-# session moves only new and resized cells and routes again only the nets that changed.
+# session moves only new and resized cells, then routes every signal wire again from the
+# guides, or only the changed nets with eco_reroute changed.
 set step [expr {[info exists ::env(NAREW_ECO_STEP)] ? $::env(NAREW_ECO_STEP) : "rounds"}]
 
 proc round_database {round} {

@@ -47,8 +47,8 @@ set eco_split_buffer BUFx4_ASAP7_75t_R
 set eco_dont_use {BUFx2_ASAP7_75t_*}
 # Which signal wires a round routes again: "changed" (the changed nets and those of the
 # cells beside them) or "all" (every signal wire, from the guides). In r13 both attempts of
-# the changed nets stopped on DRT-1231 at pins that no change had touched, 10 and 20
-# minutes in, and the full reroute converged in 61 minutes, so "all" is the default.
+# the changed nets stopped on DRT-1231 at pins that no change had touched, and the
+# full reroute converged in 61 minutes, so "all" is the default.
 set eco_reroute all
 
 # M7 RESERVATION
@@ -80,8 +80,8 @@ set legalize_padding 1                         ;# sites on each side in detailed
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 set repair_margin 15                           ;# percent of the slew and capacitance limits
 # A BUFx4 at SS drives 50 um of M2 and one load at about 71 ps by the platform's RC, which
-# leaves room for coupling and for the router's detours under the 90 ps limit (spec,
-# Electrical limits). The repair's own default from the average layer was 151 um.
+# leaves room for coupling and for the router's detours under the 90 ps limit
+# (Narew-ACL specification, section Timing budgets). The repair's own default from the average layer was 151 um.
 set max_wire_length 50
 set port_buffer BUFx4_ASAP7_75t_L
 
