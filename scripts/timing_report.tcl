@@ -131,6 +131,7 @@ if {![llength $::scan_flop_enable_pins] || ![dict size $gate_enable_pins]} {
     stop "$scan_enable_port reaches [llength $::scan_flop_enable_pins] scan flip-flops and [dict size $gate_enable_pins] clock gates"
 }
 set held_form "^\\s*set_case_analysis\\s+1\\s+\\\[get_ports\\s+$scan_enable_port\\\]\\s*$"
+set off_form "^\\s*set_case_analysis\\s+0\\s+\\\[get_ports\\s+$scan_enable_port\\\]\\s*$"
 set scan_note ""
 set sdc_files {}
 foreach file $constraints {
@@ -138,8 +139,9 @@ foreach file $constraints {
     set lines [split [read $input] \n]
     close $input
     set held [lsearch -all -regexp $lines $held_form]
+    set off [lsearch -all -regexp $lines $off_form]
     set other [lsearch -all -regexp $lines "set_case_analysis.*$scan_enable_port"]
-    if {[llength $other] != [llength $held] || [llength $held] > 1} {
+    if {[llength $other] != [llength $held] + [llength $off] || [llength $held] > 1} {
         stop "$file sets a case analysis on $scan_enable_port in a form the report does not copy"
     }
     if {[llength $held]} {
