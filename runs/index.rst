@@ -4,9 +4,9 @@ Narew-ACL runs
 Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
-the tree it uses propagated clocks and global-route parasitics, and r10's
-and r12's figures come from the sign-off run on extracted parasitics. DRC for r10 and
-r12 is the router's marker count. Cells
+the tree it uses propagated clocks and global-route parasitics, and the
+figures of r10, r12, r13 and r14 come from the sign-off run on extracted
+parasitics. DRC for those runs is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
 
@@ -167,6 +167,17 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,546
+   * - :doc:`r14_release` (r14)
+     - c0f367e
+     - 4
+     - GDS, views and sign-off in one uninterrupted run (release 1.0)
+     - 51,835
+     - +0.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,575
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

@@ -12,78 +12,70 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Routed database of run r13 (commit 7aa9bdc), before its ECO stage: the
-eight rule SRAMs along the north edge in facing pairs, the four counter banks
-in the south row, cells coloured by unit (blue stage 1, green stage 2, orange
+*Final database of run r14 (commit c0f367e, release 1.0): the eight rule
+SRAMs along the north edge in facing pairs, the four counter banks in the
+south row, cells coloured by unit (blue stage 1, green stage 2, orange
 crossbar and metadata ring, red counters, purple register port, cyan issue and
 verdict queue) and buffers and other logic in grey. Made by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
-does for the final database.*
+does.*
 
-**Status: not signed off.** RTL freeze is declared at commit bb82df4, and the
-outline is frozen at commit 24d0fac. A later RTL change needs a reason from a
-report, a review or a failing test. The figures below come from run r13
-(`runs/r13_closure.rst`), a `make signoff` from a clean checkout whose stages
-up to the detailed route ran from commit 7aa9bdc and whose ECO stage stopped
-once, was fixed (commit d749fcf) and was resumed, so it was not one
-uninterrupted run. Its sign-off passed every check that applies except
-electrical, which failed only on the pending row left from r12, since no data
-pin exceeds its limit any more. Run again on its own with that row removed,
-electrical passed, so every applicable check passed on r13's database, though
-no single sign-off run printed SIGNOFF PASS. The project's own checks pass except the 50 ps limit on
-clock nets at SS, which the sign-off command does not check: 3 clock pins
-exceed it by up to 4.6 ps. The hand-off views were built and checked from the
-same database.
+**Status: SIGNOFF PASS on run r14, with two clock targets of the specification
+open.** RTL freeze is declared at commit bb82df4, and the outline is frozen at
+commit 24d0fac. A later RTL change needs a reason from a report, a review or a
+failing test. Run r14 (run record r14) was one uninterrupted `make signoff`
+from a clean clone of commit c0f367e. Its sign-off passed all 27 checks that
+apply. Two limits that the sign-off command does not measure are missed, as
+the project's own checks report on the same database: the core_clk spread at
+SS is 87.7 ps against 80 ps, and one clock pin reads 56.6 ps at SS against
+50 ps. Figures that rest on the typical-only SRAM views or the assumed macro
+power are marked as estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, commit bb82df4 |
-| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, commit bb82df4 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.7 ps | sign-off, r13 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +12.8 ps at SS, +2.3 ps at FF | sign-off, r13 |
-| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 86.6 ps at SS; clock: 3 pins over at SS, worst 54.6 ps (missed) | sign-off, and `scripts/timing_report.sh`, r13 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | 64.0 ps and 264.5 to 328.5 ps (core_clk), extracted | `scripts/clock_tree_check.sh`, r13 |
-| Clock-tree wire on M6 and M7 | at least 90% | 91.2% of 9,419.1 um, 527 trunk nets | `scripts/timing_report.sh`, r13 |
-| SLVT share of cells | at most 28% | 4.99% (2,563 of 51,410) | r13 |
-| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r13 |
-| Placed instances | about 50,000 | 51,410, taps, fill and macros excluded | r13 |
-| Static IR drop per rail | at most 2% | 1.30% (9.1 mV) at 101.3 mW, estimate (assumed macro power) | sign-off, r13 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r13 |
-| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r13 |
-| Global-route overflow | none | 0 | r13 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r13 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r13 |
+| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r14 |
+| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r14 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +0.6 ps, into an SRAM address (estimate) | sign-off, r14 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +16.5 ps at SS, +4.6 ps at FF | sign-off, r14 |
+| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 88.2 ps at SS; clock: 1 pin over at SS, 56.6 ps (missed) | sign-off, and `scripts/timing_report.sh` at commit f021eb0, r14 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.1 to 346.8 ps: spread 87.7 ps (missed), insertion met, extracted | `scripts/clock_tree_check.sh`, r14 |
+| Clock-tree wire on M6 and M7 | at least 90% | 90.8% of 8,827.9 um, 533 trunk nets | `scripts/timing_report.sh`, r14 |
+| SLVT share of cells | at most 28% | 4.94% (2,562 of 51,835) | `scripts/check_slvt.tcl`, r14 |
+| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r14 |
+| Placed instances | about 50,000 | 51,835, taps, fill and macros excluded | sign-off, r14 |
+| Static IR drop per rail | at most 2% | 1.77% VDD, 1.45% VSS, at 101.2 mW (estimate, assumed macro power) | sign-off, r14 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r14 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r14 |
+| Global-route overflow | none | 0 | r14 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r14 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r14 |
 
-The run records in `runs/` give the figures with their report lines, and
-`signoff/pending` lists every target that is not met yet with its reason.
+The run records in `runs/` give the figures with their report lines. The
+sign-off command's open items would stand in `signoff/pending`, which has no
+row after r14.
 
 ## Release
 
-Release 1.0 is not cut, and no commit carries a `v1.0` tag. The release needs
-one uninterrupted `make signoff` of a single commit from a clean checkout,
-followed by `make views` and `make own-checks` on its database. r13 came close
-but was resumed once in its ECO stage, and one own check fails.
+Release 1.0 is commit c0f367e. Its release run is r14: a clean
+clone, `make signoff NUM_CORES=14 RECORD=1` without a stop, which built the
+views and ran the own checks on its database. The sign-off verdict was
+SIGNOFF PASS.
 
-Open items:
+Open in 1.0:
 
-- Clock transitions over 50 ps at SS: 3 pins in r13, worst 54.6 ps. The
-  sign-off command does not check them, so `scripts/timing_report.sh` stands
-  in.
-- Thin margins in r13: +3.7 ps of setup at SS and +2.3 ps of hold at FF. The
-  clock layer share is 91.2%.
-- The timing models omit the derates. `doc/integration.rst` gives the margin
+- core_clk spread at SS of 87.7 ps against 80 ps. Four registers behind a
+  relay buffer of the tree stage arrive 20 ps after all others.
+- One clock pin at 56.6 ps against the 50 ps clock transition limit at SS, a
+  flip-flop 48 um from the other loads of its leaf net.
+- The timing report of c0f367e stops in functional mode on the constraints'
+  `scan_en` case analysis. Commit f021eb0 fixes it, and the r14 figures of
+  the report come from that commit, on the release database.
+- Thin margins: setup +0.6 ps at SS (into an SRAM address, resting on the
+  typical-only view), hold +4.6 ps at FF, clock layer share 90.8%.
+- The timing models omit the derates. The integration notes give the margin
   the top must add.
-- The own report's shift-mode timing leaves `scan_en` free, and so reads hold
-  on functional input paths that shift mode never uses (-3.2 ps in r13, while
-  sign-off reads +2.3 ps).
-- `doc/integration.rst` still carries r12's figures.
-
-After d749fcf, from which r13's ECO stage ran, main also carries a change to
-the tree stage: relay buffers for long clock nets and a root buffer at the
-`reg_clk` port (commit c7afe72). So far it has run only through the tree
-stage.
 
 ## Tools
 
@@ -122,9 +114,11 @@ The stages of the flow are targets of their own (`synth`, `floorplan`, `pdn`,
 `gds`), each saving a database in `build/flow/` and rerun only when the content
 of its inputs changes. The `eco` stage repairs slew, setup and hold on the
 extracted routed design in rounds, each with its extraction in a session of
-its own, and routes again only the changed nets and those of the cells beside
-them. `make views` writes the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF and SDC, see `doc/integration.rst`). `make own-checks` runs the
+its own, and routes every signal wire again from the guides (or only the
+changed nets, with `eco_reroute changed` in `flow/settings.tcl`). `make views`
+writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC, see
+*Narew-ACL integration notes*), and `make integration-figures RUN=NAME` the
+tables of those notes from the final database. `make own-checks` runs the
 project's checks of the final layout: aged timing at SS and fresh timing at FF
 in both modes, with transitions and the clock layer share
 (`scripts/timing_report.sh`, the deliverable report, also `make timing-report`), clock insertion and spread, SLVT share, outline and utilization, the
@@ -133,7 +127,7 @@ shift simulation of the final netlist. `make signoff` builds everything up to
 the views, runs `signoff run signoff/narew_acl.toml` in both modes at both
 corners and then the own checks; `RECORD=1` writes its figures to
 `runs/signoff.csv`. It takes hours and runs outside CI. `NUM_CORES` pins the
-thread count (8 by default), so a run repeats exactly. `build/` may be a link
+thread count (8 by default). `build/` may be a link
 to a larger disk.
 
 ## Contents
@@ -152,6 +146,7 @@ to a larger disk.
 | `doc/` | specification, interface note, design review, integration notes, pictures |
 | `runs/` | table of runs and their records |
 
-The specification (`doc/spec.rst`) derives the pipeline, floorplan, clocking
-and budgets, and the interface note (`doc/interface.rst`) gives the ports,
-registers and the outcome wherever requests meet.
+The specification (*Narew-ACL specification*) derives the pipeline, floorplan,
+clocking and budgets, and the interface note (*Narew-ACL interface*) gives the
+ports, registers and the outcome wherever requests meet. The integration notes
+(*Narew-ACL integration notes*) give what the switch top needs.
