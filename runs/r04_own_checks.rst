@@ -7,15 +7,15 @@ to see it fail. The bad inputs were copies under ``build/``, never committed.
 ===========================  ===========================================  ==============================================
 Check                        Bad input                                    Result
 ===========================  ===========================================  ==============================================
-four-state reset run         ``acl_issue.sv`` with the reset of the issue  ``hdr_ready=x`` from the first checked cycle,
-(``make reset-sim``)         phase flop replaced by a hold                 ``RESET4 FAIL: watchdog``, exit 1
-floorplan check              settings copy with one unparsable line        stops on ``cannot read`` with the line number
+four-state reset run         ``acl_issue.sv`` with the reset of the       ``hdr_ready=x`` from the first checked cycle,
+(``make reset-sim``)         issue phase flop replaced by a hold          ``RESET4 FAIL: watchdog``, exit 1
+floorplan check              settings copy with one unparsable line       stops on ``cannot read`` with the line number
 floorplan check              settings copy with a 12 um channel and M8    ``FAIL settings match the targets``
                              as top signal layer
 floorplan check              placed database with way 1 mirrored and      4 of 10 items fail: macro rows, halos, pin
                              overlapping, rows in a halo, ``reg_irq`` on  sides, M7 reservation
-                             the south edge, a supply shape on a reserved
-                             M7 track
+                             the south edge, a supply shape on a
+                             reserved M7 track
 floorplan check              missing database                             fails on the missing input
 flow check                   SDC copy naming ``vrd_result`` and a false   ``FAIL func: 'get_ports vrd_result' matches
                              path that covers nothing                     nothing``, ``covers no path``
@@ -80,9 +80,9 @@ timing report                missing database                             ``FAIL
 (``timing_report.sh``)
 timing report                sign-off configuration copy without the      ``FAIL mode shift missing from ...``, exit 1
                              shift mode
-timing report, one session   shift constraints copy that holds the scan   ``FAIL shift FF: ... sets a case analysis on
-(``timing_report.tcl``)      enable as ``set_case_analysis 1 scan_en``    scan_en in a form the report does not copy``,
-                                                                          exit 1
+timing report, one session   shift constraints copy that holds the scan   ``FAIL shift FF``, the constraints set a case
+(``timing_report.tcl``)      enable as ``set_case_analysis 1 scan_en``    analysis on ``scan_en`` in a form the report
+                                                                          does not copy, exit 1
 ===========================  ===========================================  ==============================================
 
 On the unchanged shift constraints the same session printed ``PASS shift FF
