@@ -79,7 +79,10 @@ Sign-off
 checks passed, and lock, frozen, antenna, rebuilt, levels, faults and record
 had nothing to judge in the clone, which has no locked limits beside it.
 ``signoff run --only lock`` from the project checkout then passed 2 of 2
-items.
+items. ``signoff run signoff/narew_acl.toml --release -j 7`` on the same
+build, with its own output folder, gave ``SIGNOFF PASS narew_acl: 28 passed``,
+the record check among them (19 of 19 figures equal to ``runs/signoff.csv`` of
+this run).
 
 ================================  ============================================
 Figure                            r14 sign-off
@@ -177,7 +180,12 @@ target, so no relay was put there. It is the same pin as r13's worst
 A fix for both would feed far loads from a clone of their leaf buffer placed
 near them on the level above, so that they keep the same number of stages,
 and would take every load farther than the relay distance, not only those of
-nets over the target on the estimate. That is not built yet.
+nets over the target on the estimate. A first version of it was run through
+the tree stage's balancing on a copy of r14's stitched database, outside the
+flow. Eight leaf nets took clones in the first pass, and the balancing ended
+at 285.2 to 398.7 ps against r14's 283.4 to 361.5 ps on the same estimate,
+because the clones' long input wires slowed whole branches. It was not taken,
+and the fix is still to be found.
 
 Before and after
 ----------------

@@ -61,7 +61,9 @@ row after r14.
 Release 1.0 is commit c0f367e. Its release run is r14: a clean
 clone, `make signoff NUM_CORES=14 RECORD=1` without a stop, which built the
 views and ran the own checks on its database. The sign-off verdict was
-SIGNOFF PASS.
+SIGNOFF PASS, and `signoff run --release` on the same build also gave SIGNOFF
+PASS (28 checks). The tag `v1.0` marks c0f367e. The documents that describe
+the release, and the fix of the timing report below, came after it on main.
 
 Open in 1.0:
 
