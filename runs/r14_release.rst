@@ -81,8 +81,8 @@ had nothing to judge in the clone, which has no locked limits beside it.
 ``signoff run --only lock`` from the project checkout then passed 2 of 2
 items. ``signoff run signoff/narew_acl.toml --release -j 7`` on the same
 build, with its own output folder, gave ``SIGNOFF PASS narew_acl: 28 passed``,
-the record check among them (19 of 19 figures equal to ``runs/signoff.csv`` of
-this run).
+the record check among them (19 of 19 items: every figure of
+``runs/signoff.csv`` of this run measured again within its tolerance).
 
 ================================  ============================================
 Figure                            r14 sign-off
