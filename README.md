@@ -20,16 +20,18 @@ verdict queue) and buffers and other logic in grey. Made by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
 does.*
 
-**Status: SIGNOFF PASS on run r14, with two clock targets of the specification
-open.** RTL freeze is declared at commit bb82df4, and the outline is frozen at
+**Status: not signed off.** The sign-off command passed on run r14, but two
+limits of the specification that only the project's own scripts measure are
+missed on the same database, so the block does not meet its specification
+yet. RTL freeze is declared at commit bb82df4, and the outline is frozen at
 commit 24d0fac. A later RTL change needs a reason from a report, a review or a
 failing test. Run r14 (run record r14) was one uninterrupted `make signoff`
-from a clean clone of commit c0f367e. Its sign-off passed all 27 checks that
-apply. Two limits that the sign-off command does not measure are missed, as
-the project's own checks report on the same database: the core_clk spread at
-SS is 87.7 ps against 80 ps, and one clock pin reads 56.6 ps at SS against
-50 ps. Figures that rest on the typical-only SRAM views or the assumed macro
-power are marked as estimates.
+from a clean clone of commit c0f367e. Its sign-off gave SIGNOFF PASS on all 27
+checks that apply. The own checks miss the core_clk spread at SS (87.7 ps
+against 80 ps) and the clock transition of one pin at SS (56.6 ps against
+50 ps), which stand in `signoff/pending` with their causes. Figures that rest
+on the typical-only SRAM views or the assumed macro power are marked as
+estimates.
 
 ## Targets
 
@@ -52,13 +54,14 @@ power are marked as estimates.
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r14 |
 | Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r14 |
 
-The run records in `runs/` give the figures with their report lines. The
-sign-off command's open items would stand in `signoff/pending`, which has no
-row after r14.
+The run records in `runs/` give the figures with their report lines.
+`signoff/pending` lists every target that is not met yet with its figure and
+cause.
 
 ## Release
 
-Release 1.0 is commit c0f367e. Its release run is r14: a clean
+Release 1.0 is commit c0f367e, released from the best routed database with
+the two clock limits below open, so 1.0 is not signed off. Its release run is r14: a clean
 clone, `make signoff NUM_CORES=14 RECORD=1` without a stop, which built the
 views and ran the own checks on its database. The sign-off verdict was
 SIGNOFF PASS, and `signoff run --release` on the same build also gave SIGNOFF
