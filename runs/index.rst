@@ -208,3 +208,9 @@ passed all seven steps in 1,280 s (function checks 322 s beside the flow,
 flow 1,126 s, flow checks 154 s, ``signoff --early`` 149 s, floorplan check
 62 s). The same script on a clone of 0e0272b with ten threads in all took
 1,242 s, against 1,488 s for the steps in sequence.
+
+A seventh run, on a clean clone of commit f194649 (after r14 was recorded)
+with an empty HOME and ``.ci/run``'s 15 threads, passed all seven steps in
+756 s (function checks 186 s beside the flow, flow 660 s, flow checks 96 s,
+``signoff --early`` 77 s, floorplan check 34 s), within the aim of 20
+minutes.
