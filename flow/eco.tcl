@@ -158,6 +158,90 @@ proc pin_nets {pins} {
 set before [instance_state $block]
 global_route -start_incremental
 
+# CLOCK LEAVES
+# Two clock misses survive the tree stage's estimate and show only on the routed wires
+# (r14): a register 48 um from the other loads of its leaf read 56.6 ps at SS, and four
+# registers behind a relay buffer arrived 20 ps after all others. In the first round, the
+# far registers of a leaf with a clock pin over eco_clock_slew, and the registers behind a
+# relay, move to a clone of the leaf buffer above them, placed at their centre and fed
+# from that buffer's input, so that they keep their number of stages.
+proc clone_leaf_buffer {model loads} {
+    global block clock_clones
+    set xs [lmap load $loads {lindex [instance_centre [$load getInst]] 0}]
+    set ys [lmap load $loads {lindex [instance_centre [$load getInst]] 1}]
+    set clone [odb::dbInst_create $block [$model getMaster] clkbuf_eco_$clock_clones]
+    $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$model findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_eco_$clock_clones]
+    $net setSigType CLOCK
+    [$clone findITerm Y] connect $net
+    incr clock_clones
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+}
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_clones 0
+if {$round == 0} {
+    set slow_leaves [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin slew_max] > $eco_clock_slew} {
+            dict set slow_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        }
+    }
+    foreach name [dict keys $slow_leaves] {
+        set net [$block findNet $name]
+        lassign [net_driver $net] kind driver
+        if {$kind ne "pin" || ![is_repeater [$driver getInst]]} continue
+        lassign [instance_centre [$driver getInst]] x0 y0
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [instance_centre [$iterm getInst]] x y
+            if {abs($x - $x0) + abs($y - $y0) > $eco_clock_far * $dbu} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far]} {
+            clone_leaf_buffer [$driver getInst] $far
+        }
+    }
+    foreach relay [$block getInsts] {
+        if {![string match clkbuf_relay_* [$relay getName]]} continue
+        set output [[$relay findITerm Y] getNet]
+        set registers {}
+        set others 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+                lappend registers $iterm
+            } else {
+                incr others
+            }
+        }
+        lassign [net_driver [[$relay findITerm A] getNet]] kind driver
+        if {![llength $registers] || $kind ne "pin" || ![is_repeater [$driver getInst]]} continue
+        clone_leaf_buffer [$driver getInst] $registers
+        if {!$others} {
+            [$relay findITerm A] disconnect
+            [$relay findITerm Y] disconnect
+            odb::dbInst_destroy $relay
+            odb::dbNet_destroy $output
+        }
+    }
+    puts "ECO ROUND $round: $clock_clones leaf buffers cloned for far or relayed registers"
+}
+
 # ELECTRICAL REPAIR
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
@@ -165,7 +249,6 @@ repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -c
 # A net whose routed wire detours far beyond its length between pins keeps its slew
 # miss through repair_design, which buffers by the pins' tree. Its late loads get a
 # buffer at their centre, which also drives them over a shorter wire.
-set dbu [$block getDbUnitsPerMicron]
 set split_buffer [lindex [get_lib_cells */$eco_split_buffer] 0]
 set input [open constraints/narew_acl_func.sdc]
 if {![regexp {\nset_max_transition ([\d.]+) \[current_design\]} [read $input] -> slew_limit]} {

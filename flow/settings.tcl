@@ -50,6 +50,10 @@ set eco_dont_use {BUFx2_ASAP7_75t_*}
 # the changed nets stopped on DRT-1231 at pins that no change had touched, and the
 # full reroute converged in 61 minutes, so "all" is the default.
 set eco_reroute all
+# Clock pins over eco_clock_slew at SS on the extracted wires are mended in the first
+# round, 2 ps under the 50 ps limit to leave room for the wire that the fix adds above.
+set eco_clock_slew 48                         ;# ps
+set eco_clock_far 30                          ;# um from a leaf buffer to a far register
 
 # M7 RESERVATION
 # Tracks are counted from the die's origin at the platform's M7 offset and pitch.
