@@ -85,6 +85,15 @@ timing report, one session   shift constraints copy that holds the scan   ``FAIL
                                                                           does not copy, exit 1
 ===========================  ===========================================  ==============================================
 
+Both scripts also took a driver without parasitics on a net without wire as a
+port that drives nothing, until a trial database with a clock net of seven
+loads left unrouted passed the timing report as an ideal net. They now fail
+on a net with loads and no wire. On that database the timing report printed
+``FAIL func SS: 1 drivers of routed nets or of nets with loads and no wire
+without parasitics, such as clkbuf_eco_1/Y`` and the clock check ``FAIL 1
+drivers of routed nets or of nets with loads and no wire``, both with exit 1.
+On r14's final database both ran through, with the same figures as before.
+
 On the unchanged shift constraints the same session printed ``PASS shift FF
 hold: worst +2.3 ps``, the figure that sign-off gave for r13, where the earlier
 session, with ``scan_en`` left free, had read -3.2 ps.

@@ -89,12 +89,13 @@ if {$spef ne ""} {
             puts "FAIL parasitic annotation line not understood: $line"
             exit 1
         }
-        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        set loads [llength [lmap iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$net eq "NULL" || [$net getWire] ne "NULL" || $loads > 0} {
             lappend bare_routed $name
         }
     }
     if {$partial > 0 || [llength $bare_routed]} {
-        puts "FAIL [llength $bare_routed] drivers of routed nets and $partial partly without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
+        puts "FAIL [llength $bare_routed] drivers of routed nets or of nets with loads and no wire, and $partial partly without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
         exit 1
     }
     append parasitics ", $unannotated drivers bare on nets without wire"

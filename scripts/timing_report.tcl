@@ -184,6 +184,17 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 if {$partial > 0} {
     stop "$partial drivers with part of their loads without parasitics"
 }
+# A net without wire is ideal to the timer, so only one that reaches no load may stay bare.
+proc net_loads {net} {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 set bare_routed {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
@@ -196,14 +207,14 @@ foreach line [split $annotation \n] {
         stop "parasitic annotation line not understood: $line"
     }
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [net_loads $net]} {
         lappend bare_routed $name
     } else {
         puts "PARASITICS bare driver $name on [$net getName], a net without wire"
     }
 }
 if {[llength $bare_routed]} {
-    stop "[llength $bare_routed] drivers of routed nets without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
+    stop "[llength $bare_routed] drivers of routed nets or of nets with loads and no wire without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
 }
 append parasitics ", $unannotated drivers bare on nets without wire"
 set aging [expr {$corner eq "SS" ? "aged" : "fresh"}]
