@@ -178,6 +178,17 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,575
+   * - :doc:`r14x_clock_leaves` (r14x)
+     - c0f367e with a clock trial on r14's ECO result
+     - 4
+     - sign-off and own checks, not a clean run
+     - 51,837
+     - +0.5
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 7,576
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

@@ -74,6 +74,11 @@ Open in 1.0:
   relay buffer of the tree stage arrive 20 ps after all others.
 - One clock pin at 56.6 ps against the 50 ps clock transition limit at SS, a
   flip-flop 48 um from the other loads of its leaf net.
+- The ECO stage now mends such clock leaves in its first round (commit
+  41c7984), so main differs from 1.0 in that stage. No clean run has taken it
+  yet. A trial of the same edits on r14's ECO result (run record r14x) met the
+  spread (70.2 ps) but left one clock pin at 58.6 ps, at the input of the new
+  buffer.
 - The timing report of c0f367e stops in functional mode on the constraints'
   `scan_en` case analysis. Commit f021eb0 fixes it, and the r14 figures of
   the report come from that commit, on the release database.
