@@ -67,6 +67,15 @@ loads. Hold at FF fell to +0.4 ps, because the trial changed the clock after
 the ECO's hold repair. In the flow the clones come first in the round, so the
 round's hold repair sees them.
 
-So the trial met one of the two limits. The next version makes the clone a
-BUFx12f and sizes the driver above it one step up, and a clean run has to
-show the stage.
+A second version made each clone a BUFx12f and sized the buffer feeding it
+one step up (the relay's feed to a BUFx16f), on the same r14 ECO result and
+with the same incremental route. It read 60.7 ps at ``clkbuf_eco_2/A`` at SS
+(57.3 ps at FF), a spread of 69.2 ps and -2.3 ps of hold at FF on two
+endpoints, so it was not taken. The 73 um of trunk wire to the clone sets the
+transition, not the driver's size.
+
+So the trial met one of the two limits. A clone fed from far above a leaf
+needs its own feed stage, which adds back the delay that the relay added, so
+the next attempt should balance the branch instead, by the same stage on its
+siblings or by a leaf closer to the registers. The ECO stage of main carries
+the first version, which no clean run has taken yet.
