@@ -225,3 +225,5 @@ with an empty HOME and ``.ci/run``'s 15 threads, passed all seven steps in
 756 s (function checks 186 s beside the flow, flow 660 s, flow checks 96 s,
 ``signoff --early`` 77 s, floorplan check 34 s), within the aim of 20
 minutes.
+An eighth run, on a clean clone of commit d4a5af9, passed all seven steps in
+801 s (flow 706 s).
