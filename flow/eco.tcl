@@ -162,9 +162,15 @@ global_route -start_incremental
 # Two clock misses survive the tree stage's estimate and show only on the routed wires
 # (r14): a register 48 um from the other loads of its leaf read 56.6 ps at SS, and four
 # registers behind a relay buffer arrived 20 ps after all others. In the first round, the
-# far registers of a leaf with a clock pin over eco_clock_slew, and the registers behind a
-# relay, move to a clone of the leaf buffer above them, placed at their centre and fed
-# from that buffer's input, so that they keep their number of stages.
+# far registers of a leaf with a clock pin over eco_clock_slew move to a clone of the leaf
+# buffer above them, placed at their centre and fed from that buffer's input, so that they
+# keep their number of stages.
+# Registers behind a relay go back onto the relay's input, the leaf net, and a relay left
+# without loads is removed. A clone fed from the net above, tried for them on r14 (trial
+# r14x), met the spread but read 58.6 ps at its own input, 37 um from that net's driver.
+# The leaf buffer instead moves half way from its driver towards the centre of its
+# registers, where that brings its farthest register closer, so that neither its input
+# nor its output wire takes the whole distance.
 proc clone_leaf_buffer {model loads} {
     global block clock_clones
     set xs [lmap load $loads {lindex [instance_centre [$load getInst]] 0}]
@@ -184,6 +190,42 @@ proc clone_leaf_buffer {model loads} {
     }
 }
 
+proc recentre_leaf_buffer {buffer} {
+    global recentred
+    set output [[$buffer findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_flop $inst] && ![[$inst getMaster] isBlock]} {
+            return
+        }
+        lassign [instance_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [net_driver [[$buffer findITerm A] getNet]] kind driver
+    if {![llength $xs] || $kind ne "pin"} return
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [instance_centre [$driver getInst]] px py
+    set x1 [expr {round(($px + $cx) / 2.0)}]
+    set y1 [expr {round(($py + $cy) / 2.0)}]
+    lassign [instance_centre $buffer] x0 y0
+    set before 0
+    set after 0
+    foreach x $xs y $ys {
+        set before [expr {max($before, abs($x - $x0) + abs($y - $y0))}]
+        set after [expr {max($after, abs($x - $x1) + abs($y - $y1))}]
+    }
+    if {$after >= $before} return
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {$x1 - ([$box xMax] - [$box xMin]) / 2}] [expr {$y1 - ([$box yMax] - [$box yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr recentred
+}
+
 proc instance_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -191,6 +233,9 @@ proc instance_centre {inst} {
 
 set dbu [$block getDbUnitsPerMicron]
 set clock_clones 0
+set returned 0
+set removed_relays 0
+set recentred 0
 if {$round == 0} {
     set slow_leaves [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -229,17 +274,27 @@ if {$round == 0} {
                 incr others
             }
         }
-        lassign [net_driver [[$relay findITerm A] getNet]] kind driver
-        if {![llength $registers] || $kind ne "pin" || ![is_repeater [$driver getInst]]} continue
-        clone_leaf_buffer [$driver getInst] $registers
+        if {![llength $registers]} continue
+        set leaf [[$relay findITerm A] getNet]
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        incr returned [llength $registers]
         if {!$others} {
             [$relay findITerm A] disconnect
             [$relay findITerm Y] disconnect
             odb::dbInst_destroy $relay
             odb::dbNet_destroy $output
+            incr removed_relays
+        }
+        lassign [net_driver $leaf] kind driver
+        if {$kind eq "pin" && [is_repeater [$driver getInst]]} {
+            recentre_leaf_buffer [$driver getInst]
         }
     }
-    puts "ECO ROUND $round: $clock_clones leaf buffers cloned for far or relayed registers"
+    puts "ECO ROUND $round: $clock_clones leaf buffers cloned for far registers, $returned registers\
+        taken from relays, $removed_relays relays removed, $recentred leaf buffers moved"
 }
 
 # ELECTRICAL REPAIR
@@ -319,7 +374,7 @@ dict for {name entry} $after {
         continue
     }
     lassign [dict get $before $name] old_master old_location old_pins
-    if {$master ne $old_master} {
+    if {$master ne $old_master || $location ne $old_location} {
         lappend touched [$block findInst $name]
     }
     if {$master ne $old_master || $location ne $old_location || $pins ne $old_pins} {
