@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
 the tree it uses propagated clocks and global-route parasitics, and the
-figures of r10, r12, r13 and r14 come from the sign-off run on extracted
+figures of r10, r12, r13, r14 and r15 come from the sign-off run on extracted
 parasitics. DRC for those runs is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
@@ -189,6 +189,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,576
+   * - :doc:`r15_signed_off` (r15)
+     - d2305ed
+     - 4
+     - GDS, views and sign-off in one uninterrupted run, every own check
+       passing (release 1.1)
+     - 51,832
+     - +3.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,575
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
