@@ -13,8 +13,8 @@ The last column names the runs that covered each row, from the run table and
 records in ``runs/``. CI is the check set of every landing (bench, coverage
 and mutants on the RTL, the model tests, the four-state reset run, and the
 flow through placement with its flow and floorplan checks), run eight times on
-clean clones as the run table gives and passed each time. r10, r12, r13 and
-r14 are the full runs to GDS, whose sign-off ran every bench run on the RTL
+clean clones as the run table gives and passed each time. r10, r12, r13, r14
+and r15 are the full runs to GDS, whose sign-off ran every bench run on the RTL
 and on the synthesized and final netlists, with the project's own checks on
 the final layout. Every row is covered by at least one run, so no row is open.
 
@@ -36,7 +36,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - A CRC-8 polynomial and address for each way, and cuckoo placement by
        software, which fills to about 97%.
      - model placement test, bench run workload on tables that it places
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-2
      - One hash mask per stage. A single wildcard rule narrows the mask to the
        bits that all rules keep, and the rules of one label or protocol then
@@ -45,7 +45,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - A hash mask for each way, narrow only on the way that takes the
        wildcard-heavy rules.
      - bench run mixed
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-3
      - The register inputs went straight to core_clk flip-flops, so the 4.0 ns
        input budget ended in the other clock domain. It could not be met
@@ -56,7 +56,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - sign-off checks sdc, constrained, crossings and setup at the
        register inputs (+5,839 ps at SS in r12); the bench changes the bus
        as soon as ``reg_req`` falls
-     - CI (bench), r09 (crossings only), r10, r12, r13, r14
+     - CI (bench), r09 (crossings only), r10, r12, r13, r14, r15
    * - DR-4
      - A core reset during the acknowledge cleared done and the read data
        while the reg_clk side was still capturing them. A read was
@@ -66,7 +66,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
        synchronized request is low, and no access starts before
        initialization ends.
      - bench run core_reset
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-5
      - A reg_clk reset of under about 2.5 cycles during a counter command let
        the core acknowledge the next request with the earlier command's
@@ -76,7 +76,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
        done for it. Each reset lasts at least 4 cycles of its clock.
      - bench run reg_reset, with resets of 4 and 5 cycles; a shorter reset
        is excluded by the interface note and not simulated
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-6
      - The interrupt synchronizer sampled a combinational OR of status bits,
        which can glitch low when one bit clears as another sets.
@@ -84,7 +84,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - The OR is registered in a core_clk flip-flop ahead of the
        synchronizer.
      - sign-off check crossings, bench run errors
-     - CI (bench), r09 (crossings only), r10, r12, r13, r14
+     - CI (bench), r09 (crossings only), r10, r12, r13, r14, r15
    * - DR-7
      - With synchronous resets, gated groups saw no clock edge during reset.
        Configuration survived a core reset, and the power-up hash masks were
@@ -94,7 +94,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - The synchronized reset is ORed into every clock-gate enable.
      - four-state reset simulation (shown failing on a bad input in r04),
        bench run core_reset
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-8
      - The kit's SRAM model ORs each write into the old word. In simulation
        the init sequencer left unknown tables, and a rule could not be
@@ -103,7 +103,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - The project's macro model writes the word as given and is named as the
        model for every simulation.
      - four-state reset simulation, bench runs regtraffic and regmap
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-9
      - A forced issue skip for every counter operation delayed later headers
        by two cycles each, and at full rate the time from offer to verdict
@@ -113,7 +113,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
        after 16 issue cycles. Latency counts from acceptance.
      - bench run workload (latency figure with counter polling, 12 cycles
        and 500 Mpps in r12)
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-10
      - Packet and byte counts were read by two operations about 100 ns apart,
        with a separate clear. A busy rule lost hits and returned counts that
@@ -122,7 +122,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - One operation copies all 57 bits to a holding register and can clear
        the word in the same slot.
      - bench run bypass
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - DR-11
      - ``PROFILES`` was to be set from the first placement, which leaves out
        about 9,500 instances added later (hold buffers at the macro inputs and
@@ -134,8 +134,8 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - syntheses at 4, 8 and 12 and placements at 8 and 4, which set
        PROFILES to 4; checked after the tree and hold repair (52,489 in
        r05, 51,873 in r10, against 55,498 projected), PROFILES stays 4;
-       53,424 on the final layout of r12, 51,410 in r13 and 51,835 in r14
-     - r01, r02, r03, r05, r10, r12, r13, r14
+       53,424 on the final layout of r12, 51,410 in r13, 51,835 in r14 and 51,832 in r15
+     - r01, r02, r03, r05, r10, r12, r13, r14, r15
    * - DR-12
      - The north row with the counter banks as a 2 x 2 block beside it fit the
        width only with 2 um halos, not with the default 10 um.
@@ -145,7 +145,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - floorplan check (``make floorplan-check``, shown failing on a bad
        input in r04), sign-off checks macros and placement on the frozen
        outline
-     - CI, r03, r09 (floorplan check), r10, r12, r13, r14
+     - CI, r03, r09 (floorplan check), r10, r12, r13, r14, r15
    * - DR-13
      - A non-default rule on the M7 clock trunks cannot sit between reserved
        tracks, since every usable track is one pitch from a reserved one, and
@@ -156,10 +156,10 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - M7 check on the routed layouts (no shape near a reserved track,
        shown failing on a bad input in r04) and the floorplan check's M7
        item on the placed design. The trunk rule is on the 537 nets above
-       the leaf buffers in r12, 527 in r13 and 533 in r14. The clock layer
-       share is 90.5% in r12, 91.2% in r13 and 90.8% in r14, with little
+       the leaf buffers in r12, 527 in r13 and 533 in r14 and r15. The clock layer
+       share is 90.5% in r12, 91.2% in r13, 90.8% in r14 and 90.9% in r15, with little
        margin, and was missed at 87.8% in r10
-     - CI (placed design), r10, r12, r13, r14
+     - CI (placed design), r10, r12, r13, r14, r15
    * - R2-1
      - A reg_clk reset while the core was performing a table command cleared
        the payload flip-flops. The core read the address from them and
@@ -169,7 +169,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
        The core works from its copy, taken when it sees the synchronized
        request rise.
      - bench run reg_reset
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - R2-2
      - A core reset cleared the request synchronizer. The core saw the request
        low, cleared done and the read data under the fix of DR-4, and a read
@@ -177,7 +177,7 @@ the final layout. Every row is covered by at least one run, so no row is open.
      - serious
      - The request synchronizer is not reset by ``core_rst_n``.
      - bench run core_reset
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15
    * - R2-3
      - A raw counter write had no defined slot. Landing beside a hit of the
        same counter, its injected error could be replaced by the bypass and
@@ -187,4 +187,4 @@ the final layout. Every row is covered by at least one run, so no row is open.
        raw word replaces the read word at R+1, is decoded and logged at R+2,
        and is written unchanged at R+5.
      - bench runs errors and bypass
-     - CI, r10, r12, r13, r14
+     - CI, r10, r12, r13, r14, r15

@@ -12,7 +12,7 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Final database of run r14 (commit c0f367e, release 1.0): the eight rule
+*Final database of run r15 (commit d2305ed, release 1.1): the eight rule
 SRAMs along the north edge in facing pairs, the four counter banks in the
 south row, cells coloured by unit (blue stage 1, green stage 2, orange
 crossbar and metadata ring, red counters, purple register port, cyan issue and
@@ -20,39 +20,35 @@ verdict queue) and buffers and other logic in grey. Made by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
 does.*
 
-**Status: not signed off.** The sign-off command passed on run r14, but two
-limits of the specification that only the project's own scripts measure are
-missed on the same database, so the block does not meet its specification
-yet. RTL freeze is declared at commit bb82df4, and the outline is frozen at
-commit 24d0fac. A later RTL change needs a reason from a report, a review or a
-failing test. Run r14 (run record r14) was one uninterrupted `make signoff`
-from a clean clone of commit c0f367e. Its sign-off gave SIGNOFF PASS on all 27
-checks that apply. The own checks miss the core_clk spread at SS (87.7 ps
-against 80 ps) and the clock transition of one pin at SS (56.6 ps against
-50 ps), which stand in `signoff/pending` with their causes. Figures that rest
-on the typical-only SRAM views or the assumed macro power are marked as
-estimates.
+**Status: signed off.** Run r15 (run record r15) was one uninterrupted
+`make signoff` from a clean clone of commit d2305ed. Its sign-off gave SIGNOFF
+PASS on all 27 checks that apply, `signoff run --only lock` from this
+checkout passes, and every project script passed on the same database, so
+`signoff/pending` has no open row. RTL freeze is declared at commit bb82df4,
+and the outline is frozen at commit 24d0fac. A later RTL change needs a reason
+from a report, a review or a failing test. Figures that rest on the
+typical-only SRAM views or the assumed macro power are marked as estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r14 |
-| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r14 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +0.6 ps, into an SRAM address (estimate) | sign-off, r14 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +16.5 ps at SS, +4.6 ps at FF | sign-off, r14 |
-| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 88.2 ps at SS; clock: 1 pin over at SS, 56.6 ps (missed) | sign-off, and `scripts/timing_report.sh` at commit f021eb0, r14 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.1 to 346.8 ps: spread 87.7 ps (missed), insertion met, extracted | `scripts/clock_tree_check.sh`, r14 |
-| Clock-tree wire on M6 and M7 | at least 90% | 90.8% of 8,827.9 um, 533 trunk nets | `scripts/timing_report.sh`, r14 |
-| SLVT share of cells | at most 28% | 4.94% (2,562 of 51,835) | `scripts/check_slvt.tcl`, r14 |
-| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r14 |
-| Placed instances | about 50,000 | 51,835, taps, fill and macros excluded | sign-off, r14 |
-| Static IR drop per rail | at most 2% | 1.77% VDD, 1.45% VSS, at 101.2 mW (estimate, assumed macro power) | sign-off, r14 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r14 |
-| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r14 |
-| Global-route overflow | none | 0 | r14 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r14 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r14 |
+| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r15 |
+| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r15 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.2 ps, into an SRAM address (estimate) | sign-off, r15 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +16.9 ps at SS, +4.5 ps at FF, into an SRAM data pin (estimate) | sign-off, r15 |
+| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 88.2 ps at SS; clock: none over, worst 45.5 ps at SS | sign-off, and `scripts/timing_report.sh`, r15 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.3 to 325.4 ps: spread 66.1 ps, extracted | `scripts/clock_tree_check.sh`, r15 |
+| Clock-tree wire on M6 and M7 | at least 90% | 90.9% of 8,923.3 um, 533 trunk nets | `scripts/timing_report.sh`, r15 |
+| SLVT share of cells | at most 28% | 4.94% (2,562 of 51,832) | `scripts/check_slvt.tcl`, r15 |
+| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r15 |
+| Placed instances | about 50,000 | 51,832, taps, fill and macros excluded | sign-off, r15 |
+| Static IR drop per rail | at most 2% | 1.77% VDD, 1.45% VSS, at 101.2 mW (estimate, assumed macro power) | sign-off, r15 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r15 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r15 |
+| Global-route overflow | none | 0 | r15 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r15 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r15 |
 
 The run records in `runs/` give the figures with their report lines.
 `signoff/pending` lists every target that is not met yet with its figure and
@@ -60,30 +56,32 @@ cause.
 
 ## Release
 
-Release 1.0 is commit c0f367e, released from the best routed database with
-the two clock limits below open, so 1.0 is not signed off. Its release run is r14: a clean
-clone, `make signoff NUM_CORES=14 RECORD=1` without a stop, which built the
-views and ran the own checks on its database. The sign-off verdict was
-SIGNOFF PASS, and `signoff run --release` on the same build also gave SIGNOFF
-PASS (28 checks). The tag `v1.0` marks c0f367e. The documents that describe
-the release, and the fix of the timing report below, came after it on main.
+Release 1.1 is commit d2305ed, tag `v1.1`, and is signed off. Its release run
+is r15: a clean clone, `make signoff NUM_CORES=14 RECORD=1` without a stop,
+which built the views and ran the own checks on its database. The sign-off
+verdict was SIGNOFF PASS, `signoff run --release` on the same build gave
+SIGNOFF PASS on 28 checks, the record check among them, and every own check passed. The documents that describe the
+release came after it on main and change no file that the flow reads.
 
-Open in 1.0:
+Changed from 1.0 (commit c0f367e, tag `v1.0`, release run r14, not signed
+off):
 
-- core_clk spread at SS of 87.7 ps against 80 ps. Four registers behind a
-  relay buffer of the tree stage arrive 20 ps after all others.
-- One clock pin at 56.6 ps against the 50 ps clock transition limit at SS, a
-  flip-flop 48 um from the other loads of its leaf net.
-- The ECO stage now mends such clock leaves in its first round (commit
-  41c7984), so main differs from 1.0 in that stage. No clean run has taken it
-  yet. A trial of the same edits on r14's ECO result (run record r14x) met the
-  spread (70.2 ps) but left one clock pin at 58.6 ps, at the input of the new
-  buffer.
-- The timing report of c0f367e stops in functional mode on the constraints'
-  `scan_en` case analysis. Commit f021eb0 fixes it, and the r14 figures of
-  the report come from that commit, on the release database.
-- Thin margins: setup +0.6 ps at SS (into an SRAM address, resting on the
-  typical-only view), hold +4.6 ps at FF, clock layer share 90.8%.
+- The ECO stage's first round mends the clock leaves on the routed wires:
+  far registers of a leaf move to a clone of the leaf buffer, and registers
+  behind a relay buffer go back onto their leaf, whose buffer moves towards
+  them. The core_clk spread went from 87.7 to 66.1 ps and the worst clock pin
+  at SS from 56.6 to 45.5 ps.
+- The timing report accepts the functional constraints' `scan_en` case
+  analysis in its shift-mode copy (commit f021eb0) and fails on a net with
+  loads and no wire (commit 75e4758).
+- `make integration-figures` writes the tables of the integration notes.
+
+Open in 1.1:
+
+- Thin margins: setup +3.2 ps at SS (into an SRAM address, resting on the
+  typical-only view), hold +4.5 ps at FF, clock layer share 90.9%.
+- The tree stage still puts a relay buffer on one leaf net, which the ECO
+  stage removes; the fix at the tree stage itself is not built.
 - The timing models omit the derates. The integration notes give the margin
   the top must add.
 
