@@ -12,7 +12,7 @@ and moderate where it fails only in a corner case or costs size or margin.
 The last column names the runs that covered each row, from the run table and
 records in ``runs/``. CI is the check set of every landing (bench, coverage
 and mutants on the RTL, the model tests, the four-state reset run, and the
-flow through placement with its flow and floorplan checks), run eight times on
+flow through placement with its flow and floorplan checks), run nine times on
 clean clones as the run table gives and passed each time. r10, r12, r13, r14
 and r15 are the full runs to GDS, whose sign-off ran every bench run on the RTL
 and on the synthesized and final netlists, with the project's own checks on

@@ -239,3 +239,6 @@ with an empty HOME and ``.ci/run``'s 15 threads, passed all seven steps in
 minutes.
 An eighth run, on a clean clone of commit d4a5af9, passed all seven steps in
 801 s (flow 706 s).
+A ninth run, on a clean clone of commit f7358e5 (after r15 was recorded),
+passed all seven steps in 872 s (function checks 194 s beside the flow, flow
+779 s, flow checks 93 s, ``signoff --early`` 66 s, floorplan check 32 s).

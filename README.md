@@ -36,7 +36,7 @@ typical-only SRAM views or the assumed macro power are marked as estimates.
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r15 |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r15 |
 | Setup at SS, aged, core_clk 1.0 GHz | slack at least 0 | +3.2 ps, into an SRAM address (estimate) | sign-off, r15 |
-| Hold, aged at SS and fresh at FF | slack at least 0 | +16.9 ps at SS, +4.5 ps at FF, into an SRAM data pin (estimate) | sign-off, r15 |
+| Hold, aged at SS and fresh at FF | slack at least 0 | +16.9 ps at SS; +4.5 ps at FF, into an SRAM data pin (estimate) | sign-off, r15 |
 | Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 88.2 ps at SS; clock: none over, worst 45.5 ps at SS | sign-off, and `scripts/timing_report.sh`, r15 |
 | Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.3 to 325.4 ps: spread 66.1 ps, extracted | `scripts/clock_tree_check.sh`, r15 |
 | Clock-tree wire on M6 and M7 | at least 90% | 90.9% of 8,923.3 um, 533 trunk nets | `scripts/timing_report.sh`, r15 |
