@@ -102,7 +102,75 @@ proc connect_supplies {} {
 
 proc write_stage {name} {
     global build_dir
+    check_spares [ord::get_db_block]
     write_db $build_dir/$name.odb
+}
+
+# SPARE CELLS
+proc is_spare {inst} {
+    global spare_prefix
+    return [string match ${spare_prefix}* [$inst getName]]
+}
+
+# Name, cell, place and status of every spare, so that a later stage can show that it
+# moved, resized or removed none.
+proc spare_signature {block} {
+    package require md5
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst]} {
+            lappend lines [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    return [md5::md5 -hex [join [lsort $lines] \n]]
+}
+
+# From the spare stage on, every stage ends with its spares as that stage left them:
+# fixed, inputs on their group's tie cells and outputs open.
+proc check_spares {block} {
+    set property [odb::dbIntProperty_find $block spare_count]
+    if {$property eq "NULL"} return
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        incr count
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            error "spare [$inst getName] is [$inst getPlacementStatus], not FIRM (FIXED in DEF)"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                lassign [net_driver_uncached $net] kind driver
+                if {$kind ne "pin" || ![is_spare [$driver getInst]] || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                    error "spare input [$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie cell"
+                }
+            } elseif {![string match TIE* [[$inst getMaster] getName]] && $net ne "NULL"} {
+                error "spare output [$inst getName]/[[$iterm getMTerm] getName] drives net [$net getName]"
+            }
+        }
+    }
+    if {$count != [$property getValue]} {
+        error "$count spares, but the spare stage placed [$property getValue]"
+    }
+    set signature [[odb::dbStringProperty_find $block spare_signature] getValue]
+    if {[spare_signature $block] ne $signature} {
+        error "a spare was moved, resized or changed in status since the spare stage"
+    }
+    puts "SPARES $count kept, fixed and tied"
+}
+
+proc net_driver_uncached {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {}
 }
 
 # NETLIST TRACING

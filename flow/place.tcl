@@ -1,6 +1,6 @@
 source flow/common.tcl
 set_thread_count $thread_count
-load_stage $build_dir/scan.odb
+load_stage $build_dir/spares.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
@@ -8,9 +8,6 @@ set_dont_use $place_dont_use
 # The scan enable is left free while the design is repaired, so that its tree and the
 # shift paths are repaired too. The reports below hold it again as signoff does.
 unset_case_analysis [get_ports $scan_enable_port]
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # PORT BUFFERS
 estimate_parasitics -placement

@@ -119,7 +119,17 @@ proc reorder_scan_chains {block chain_in chain_out} {
         }
         lappend chained {*}$members
     }
-    set scan_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set scan_flops {}
+    set spare_flops 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[is_spare $inst]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops $inst
+        }
+    }
+    puts "SCAN REORDER $spare_flops spare flip-flops left out of the chains"
     if {[lsort $chained] ne [lsort $scan_flops]} {
         error "$chain_in lists [llength $chained] flops, the design has [llength $scan_flops] scan flops"
     }

@@ -12,8 +12,13 @@ set_dont_use $place_dont_use
 # chain member, and the check below only guards against a changed netlist.
 set synchronizers [synchronizer_flops $block $asynchronous_ports]
 set members [dict create core_clk {} reg_clk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst]} {
+        incr spare_flops
+        continue
+    }
     if {$inst in $synchronizers} {
         error "synchronizer stage [$inst getName] is a scan flop"
     }
@@ -26,6 +31,8 @@ foreach inst [$block getInsts] {
     }
     dict lappend members $root $inst
 }
+
+puts "SCAN STITCH $spare_flops spare flip-flops left out of the chains"
 
 # ORDER BY LOCATION
 # A chain runs east through the upper half of its band and back west through the lower

@@ -40,8 +40,17 @@ set top_signal_layer M7
 
 # ENGINEERING CHANGE
 set eco_rounds 3                               ;# extraction, repair and route, at most
-set eco_setup_margin 3                         ;# ps, on extracted wires
-set eco_hold_margin 5                          ;# ps, at the corners and ages that sign-off checks
+# A round is clean, and ends the stage, when its own extraction meets these. They sit 1.0 ps
+# and 0.5 ps above the release floors (+3.0 ps setup at SS, +4.5 ps hold) to cover the
+# difference between this extraction and sign-off's, which was under 0.1 ps in r15.
+set eco_clean_setup 4.0                        ;# ps, aged at SS
+set eco_clean_hold 5.0                         ;# ps, aged at SS and fresh at FF, both modes
+# The repair margins sit above the clean test by what one full reroute has taken back.
+# From the same repair, setup lost 2.6 ps in r14 and none in r15, so 8 ps leaves 1.4 ps
+# beyond the worst loss. Hold at FF lost 0.4 to 0.5 ps in r14, r15 and a build of r15's
+# commit on a second machine, so 7 ps leaves 1.5 ps beyond it.
+set eco_setup_margin 8                         ;# ps, on extracted wires
+set eco_hold_margin 7                          ;# ps, at the corners and ages that sign-off checks
 set eco_slew_margin 10                         ;# percent of the slew and capacitance limits
 set eco_split_buffer BUFx4_ASAP7_75t_R
 set eco_dont_use {BUFx2_ASAP7_75t_*}
@@ -95,3 +104,24 @@ set scan_twins {DFFHQN SDFH DFFLQN SDFL}      ;# plain flop and its scan flop, s
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+
+# SPARE CELLS
+# Groups of two rows, each row led by the TIELO that ties its inputs, with the
+# legalization padding between cells. The mix and the lattice are derived in the
+# specification (ECO readiness).
+set spare_prefix spare_
+set spare_flavor L
+set spare_rows {
+    {TIELOx1 SDFHx1 ICGx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2}
+    {TIELOx1 SDFHx1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO22x1 XOR2x2 BUFx4 TIEHIx1}
+}
+set spare_pitch 44                             ;# um between lattice points on a line
+set spare_dense_pitch 32                       ;# um, inside the dense regions
+# Register core, counters and the stage defaults on the east side, and the stage-1 and
+# stage-2 mask profiles in the band south of the rule SRAMs (r15's placement).
+set spare_dense_regions {
+    {196.0 28.0 250.6 140.0}
+    {2.2 36.0 196.0 76.0}
+}
+set spare_reach 22.0                           ;# um from any row site to a spare flip-flop
+set spare_search 6.0                           ;# um from a lattice point to its group
