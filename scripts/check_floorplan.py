@@ -49,17 +49,31 @@ def check(name, failures):
 # INPUTS
 def read_settings(path):
     """Reads the flow's settings, which hold only 'set NAME VALUE' lines and comments."""
+    # A braced value can run over several lines. A nested list (spare_rows) is kept as text.
     values = {}
+    pending = ""
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.split(";#")[0].strip()
-            if not text or text.startswith("#"):
+            if not pending and (not text or text.startswith("#")):
                 continue
-            match = re.fullmatch(r"set (\w+) (\{[^{}]*\}|[^\s{}]+)", text)
+            text = f"{pending} {text}" if pending else text
+            if text.count("{") > text.count("}"):
+                pending = text
+                continue
+            pending = ""
+            match = re.fullmatch(r"set (\w+) (\{.*\}|[^\s{}]+)", text)
             if not match:
                 raise ValueError(f"{path}:{number}: cannot read '{text}'")
             name, value = match.groups()
-            values[name] = value[1:-1].split() if value.startswith("{") else value
+            if not value.startswith("{"):
+                values[name] = value
+            elif "{" in value[1:-1]:
+                values[name] = value[1:-1].strip()
+            else:
+                values[name] = value[1:-1].split()
+    if pending:
+        raise ValueError(f"{path}: unbalanced braces in '{pending}'")
     return values
 
 
@@ -479,7 +493,10 @@ def clock_of(inst):
     return source if kind == "port" else f"{kind}:{source.getName() if source else ''}"
 
 
-flops = [inst for inst in block.getInsts() if is_flop(inst)]
+# Spare flops are tied off and outside the chains, so they are counted apart by their prefix.
+spare_prefix = setting(settings, "spare_prefix", str)
+spare_flops = [inst for inst in block.getInsts() if is_flop(inst) and inst.getName().startswith(spare_prefix)]
+flops = [inst for inst in block.getInsts() if is_flop(inst) and not inst.getName().startswith(spare_prefix)]
 synchronizers = set()
 for inst in flops:
     kind, first = upstream(inst.findITerm("D"), False)
@@ -501,7 +518,8 @@ for inst in flops:
         kind, source = upstream(inst.findITerm("SE"), False)
         if (kind, source) != ("port", scan_enable):
             failures.append(f"{inst.getName()} SE is not driven by {scan_enable}")
-print(f"    {scan_count} scan flops, {len(synchronizers)} synchronizer flops")
+print(f"    {scan_count} scan flops, {len(synchronizers)} synchronizer flops, "
+      f"{len(spare_flops)} spare flops ({spare_prefix}*) left out")
 check("scan flops on every register but the synchronizers", failures)
 
 # RESULT

@@ -135,17 +135,40 @@ foreach exception $::check_flow::exceptions {
     }
 }
 
-# An open SI pin is an unconstrained endpoint until the chains are stitched, and only
-# those are let pass: the endpoints listed must all be SI pins, as many as are open. The
-# shift mode holds every clock gate's SE at 1, and OpenSTA then passes no clock edge
+# The shift mode holds every clock gate's SE at 1, and OpenSTA then passes no clock edge
 # through the gate, so unclocked and unconstrained registers there are judged by signoff.
 set categories {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
-if {$mode eq "func"} {
-    lappend categories -no_clock
-}
 if {![check_setup -verbose {*}$categories]} {
     fail "$mode: check_setup is not clean"
 }
+
+# UNCLOCKED REGISTERS
+# Spare flops have their clock pin tied low, so they are counted apart by their prefix and
+# every other unclocked pin fails.
+if {$mode eq "func"} {
+    set spare_flops [llength [lmap inst [$block getInsts] { expr {[is_spare $inst] && [is_flop $inst] ? $inst : [continue]} }]]
+    sta::redirect_string_begin
+    check_setup -verbose -no_clock
+    set found [split [string trim [sta::redirect_string_end]] "\n"]
+    set count 0
+    if {[llength $found] && ![regexp {There are (\d+) unclocked register/latch pins} [lindex $found 0] -> count]} {
+        fail "$mode: check_setup line not understood: [lindex $found 0]"
+    }
+    set pins [lmap line [lrange $found 1 end] { string trim $line }]
+    set spare_pins [lsearch -all -inline -glob $pins ${spare_prefix}*]
+    set others [lsearch -all -inline -not -glob $pins ${spare_prefix}*]
+    foreach pin [lrange $others 0 20] {
+        fail "$mode: unclocked register pin $pin"
+    }
+    if {$count != [llength $pins]} {
+        fail "$mode: $count unclocked register pins, but [llength $pins] listed"
+    }
+    puts "$mode: [llength $others] unclocked register pins, [llength $spare_pins] clock pins of $spare_flops spare flops ($spare_prefix*) left out"
+}
+
+# UNCONSTRAINED ENDPOINTS
+# An open SI pin is an unconstrained endpoint until the chains are stitched, and only
+# those are let pass: the endpoints listed must all be SI pins, as many as are open.
 if {$mode eq "func"} {
     set open_inputs 0
     foreach inst [$block getInsts] {
@@ -158,14 +181,16 @@ if {$mode eq "func"} {
     check_setup -verbose -unconstrained_endpoints
     set found [split [string trim [sta::redirect_string_end]] "\n"]
     set count [expr {[regexp {There are (\d+) unconstrained endpoints} [lindex $found 0] -> count] ? $count : 0}]
-    set others [lsearch -all -inline -not -glob [lrange $found 1 end] */SI]
-    foreach line [lrange $others 0 20] {
-        fail "$mode: unconstrained endpoint [string trim $line]"
+    set endpoints [lmap line [lrange $found 1 end] { string trim $line }]
+    set spare_endpoints [llength [lsearch -all -glob $endpoints ${spare_prefix}*]]
+    set others [lsearch -all -inline -not -glob [lsearch -all -inline -not -glob $endpoints ${spare_prefix}*] */SI]
+    foreach endpoint [lrange $others 0 20] {
+        fail "$mode: unconstrained endpoint $endpoint"
     }
-    if {$count != $open_inputs} {
-        fail "$mode: $count unconstrained endpoints, but $open_inputs open SI pins"
+    if {$count - $spare_endpoints != $open_inputs} {
+        fail "$mode: $count unconstrained endpoints, $spare_endpoints of them spare pins, but $open_inputs open SI pins"
     }
-    puts "$mode: $count unconstrained endpoints, all open SI pins of unstitched chains"
+    puts "$mode: $count unconstrained endpoints, all open SI pins of unstitched chains, and $spare_endpoints spare pins ($spare_prefix*) left out"
 }
 
 # RESULT

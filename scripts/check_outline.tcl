@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
 set aspect_ratio 1.5                           ;# die width over height
 set start_target 0.50
 
@@ -85,15 +87,24 @@ judge [expr {abs($start - $start_target) <= $step_tolerance}] \
         [expr {100 * $start}] [expr {100 * $start_target}] [expr {100 * $step_tolerance}] [expr {100 * $row_tolerance}]]
 
 # PRESENT UTILIZATION
-# Standard cells, taps and macros over the core. Fillers and decaps are left out.
+# Standard cells, spares, taps and macros over the core. Fillers and decaps are left out.
 set used 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set used [expr {$used + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    }
 }
 puts [format "utilization now %.2f%% (%.1f um2 of cells, taps and macros in %.1f um2 of core)" \
     [expr {100 * $used / $core_area}] $used $core_area]
+puts [format "utilization of spares %.2f%% (%.1f um2 in %d cells named %s*, included above)" \
+    [expr {100 * $spare_area / $core_area}] $spare_area $spares $spare_prefix]
 
 # DIE AREA
 # The expected area is compared to 0.01 um2, since the outline lies on the 1 nm grid.

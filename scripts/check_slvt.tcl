@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
 set slvt_limit 0.28                            ;# the specification's share of SLVT cells
 
 proc fail {message} {
@@ -23,9 +25,12 @@ if {$block eq "NULL"} {
 
 # CELLS
 # Taps (CORE WELLTAP), fillers and decaps (both CORE SPACER in the kit's LEF), endcaps and
-# antenna cells are physical only and left out, and so are the macros. Tie cells count.
+# antenna cells are physical only and left out, and so are the macros. Tie cells and
+# spares count, and the spares are also counted apart by their prefix.
 set total 0
 set slvt 0
+set spares 0
+set spare_slvt 0
 set excluded {}
 set unknown {}
 foreach inst [$block getInsts] {
@@ -43,8 +48,11 @@ foreach inst [$block getInsts] {
         continue
     }
     incr total
+    set spare [string match ${spare_prefix}* [$inst getName]]
+    incr spares $spare
     if {$flavour eq "SL"} {
         incr slvt
+        incr spare_slvt $spare
     }
 }
 dict for {type count} $excluded {
@@ -58,8 +66,15 @@ if {$total == 0} {
 }
 
 # RESULT
+# The limit applies to every standard cell, spares included.
+if {$total == $spares} {
+    fail "$odb_file holds no standard cell but spares"
+}
+set logic_share [expr {100.0 * ($slvt - $spare_slvt) / ($total - $spares)}]
+puts [format "SLVT without spares %d of %d cells, %.2f%%, and %d of %d spares ($spare_prefix*)" \
+    [expr {$slvt - $spare_slvt}] [expr {$total - $spares}] $logic_share $spare_slvt $spares]
 set share [expr {double($slvt) / $total}]
-set summary [format "SLVT %d of %d standard cells, %.2f%% against at most %.0f%%" $slvt $total [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+set summary [format "SLVT %d of %d standard cells, spares included, %.2f%% against at most %.0f%%" $slvt $total [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 if {$share > $slvt_limit} {
     fail $summary
 }

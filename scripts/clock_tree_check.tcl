@@ -134,7 +134,8 @@ proc pin_name {iterm} {
 }
 
 # REGISTER AND MACRO CLOCK PINS
-# Edge-triggered registers include the macros, whose Liberty views have a clock pin.
+# Edge-triggered registers include the macros, whose Liberty views have a clock pin. Spare
+# flops have their clock pin tied low, so they are counted apart by their prefix.
 set domains [dict create]
 foreach clock [all_clocks] {
     dict set domains [get_property $clock full_name] {}
@@ -142,8 +143,13 @@ foreach clock [all_clocks] {
 set unclocked {}
 set ambiguous {}
 set no_arrival {}
+set spare_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
+    if {[string match ${spare_prefix}* $name]} {
+        lappend spare_pins $name
+        continue
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_property $clock full_name}]
     if {![llength $clocks]} {
         lappend unclocked $name
@@ -160,6 +166,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     dict lappend domains [lindex $clocks 0] $arrival
 }
+puts "CLOCK CHECK [llength $spare_pins] spare register clock pins ($spare_prefix*) left out"
 foreach {list text} [list $unclocked "register or macro clock pins without a clock" \
         $ambiguous "register or macro clock pins with more than one clock" \
         $no_arrival "register or macro clock pins without an arrival"] {
