@@ -407,6 +407,50 @@ if {!$repair_step} {
         return 1
     }
 
+    # A leaf net with loads beyond relay_distance takes no relay, because the registers
+    # behind it would arrive a stage after the others on the leaf (20 ps in r14). Its buffer
+    # moves half way from its driver towards the centre of its loads instead, where that
+    # brings its farthest load closer, so that the input and output wires share the
+    # distance. The balancing below then times the moved leaf.
+    proc is_leaf_net {net} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    proc move_leaf_buffer {net driver} {
+        global dbu relay_distance
+        set buffer [$driver getInst]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [centre [$iterm getInst]] : [continue]}}]
+        lassign [net_driver [[$buffer findITerm A] getNet]] kind feed
+        if {![llength $loads] || $kind ne "pin"} {
+            return 0
+        }
+        lassign [centre $buffer] x0 y0
+        set reach [tcl::mathfunc::max {*}[lmap load $loads {expr {abs([lindex $load 0] - $x0) + abs([lindex $load 1] - $y0)}}]]
+        if {$reach <= $relay_distance * $dbu} {
+            return 0
+        }
+        set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+        set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+        lassign [centre [$feed getInst]] feed_x feed_y
+        set x1 [expr {round(($feed_x + $load_x) / 2.0)}]
+        set y1 [expr {round(($feed_y + $load_y) / 2.0)}]
+        set after [tcl::mathfunc::max {*}[lmap load $loads {expr {abs([lindex $load 0] - $x1) + abs([lindex $load 1] - $y1)}}]]
+        if {$after >= $reach} {
+            return 0
+        }
+        set box [$buffer getBBox]
+        $buffer setLocation [expr {$x1 - ([$box xMax] - [$box xMin]) / 2}] [expr {$y1 - ([$box yMax] - [$box yMin]) / 2}]
+        $buffer setPlacementStatus PLACED
+        return 1
+    }
+
     proc strengthen_clock_drivers {} {
         global block db clock_slew_target buffer_ladder gate_ladder net_drivers
         array unset net_drivers
@@ -414,6 +458,7 @@ if {!$repair_step} {
         set resized 0
         set split 0
         set relayed 0
+        set moved 0
         set stuck {}
         foreach port {core_clk reg_clk} {
             set pending [list [[$block findBTerm $port] getNet]]
@@ -440,6 +485,14 @@ if {!$repair_step} {
                 if {$size >= 0 && $size < [llength $ladder] - 1} {
                     [$driver getInst] swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]]
                     incr resized
+                } elseif {$ladder eq $buffer_ladder && $size >= 0 && [is_leaf_net $net]} {
+                    if {[move_leaf_buffer $net $driver]} {
+                        incr moved
+                    } elseif {[split_clock_net $net $driver]} {
+                        incr split
+                    } else {
+                        lappend stuck [format "%s %.1f ps" [$net getName] $worst]
+                    }
                 } elseif {$ladder eq $buffer_ladder && $size >= 0 && [relay_clock_net $net $driver]} {
                     incr relayed
                 } elseif {$ladder eq $buffer_ladder && $size >= 0 && [split_clock_net $net $driver]} {
@@ -449,8 +502,8 @@ if {!$repair_step} {
                 }
             }
         }
-        puts "CLOCK TRANSITION $resized clock buffers made stronger, $split nets split, $relayed relayed, [llength $stuck] left over the target[expr {[llength $stuck] ? ": [join $stuck {, }]" : ""}]"
-        return [expr {$resized + $split + $relayed}]
+        puts "CLOCK TRANSITION $resized clock buffers made stronger, $split nets split, $relayed relayed, $moved leaf buffers moved, [llength $stuck] left over the target[expr {[llength $stuck] ? ": [join $stuck {, }]" : ""}]"
+        return [expr {$resized + $split + $relayed + $moved}]
     }
 
     proc pin_slew {iterm} {
@@ -733,6 +786,15 @@ if {!$repair_step} {
     write_db $build_dir/cts_tree.odb
     exec env NAREW_CTS_STEP=repair openroad -exit -no_splash -threads $thread_count [info script] >@ stdout 2>@ stderr
     exit
+}
+
+# SPARE CELLS
+# Spare cells and their tie nets must stay exactly as placed, since a later metal change
+# builds on them. Their clock pins are tied, so the tree never reaches them.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+    set_dont_touch $spare_cells
+    set_dont_touch [get_nets -quiet -of_objects $spare_cells]
 }
 
 # SCAN CHAIN ORDER

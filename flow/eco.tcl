@@ -23,7 +23,7 @@ proc run_step {step round {reroute changed}} {
 }
 
 # ROUNDS
-# A round that leaves no miss ends the stage, as does one that gains nothing.
+# A round that meets the clean test ends the stage, as does one that gains nothing.
 if {$step eq "rounds"} {
     foreach name [glob -nocomplain $build_dir/eco_round*] {
         file delete $name
@@ -54,14 +54,22 @@ if {$step eq "rounds"} {
         incr round
     }
     if {![dict get $figures gained]} {
-        puts "ECO round $round gained nothing, so round [incr round -1]'s database stands"
+        puts "ECO ROUND $round stopped gaining ([dict get $figures stalled]), so round [incr round -1]'s database stands"
         set input [open $build_dir/eco_round$round.txt]
         set figures [read $input]
         close $input
     }
-    if {[dict get $figures slew] > 0 || [dict get $figures setup_ss] < 0 || \
-            [dict get $figures hold_ss] < 0 || [dict get $figures hold_ff] < 0} {
-        puts "ECO misses left after round $round"
+    dict with figures {
+        if {$slew > 0} {
+            puts "ECO $slew slew misses left in round $round"
+        }
+        if {$setup_ss < $eco_clean_setup} {
+            puts [format "ECO setup SS %.1f ps in round %d, under the clean test of %.1f ps" $setup_ss $round $eco_clean_setup]
+        }
+        if {min($hold_ss, $hold_ff) < $eco_clean_hold} {
+            puts [format "ECO hold %.1f ps at SS and %.1f ps at FF in round %d, under the clean test of %.1f ps" \
+                $hold_ss $hold_ff $round $eco_clean_hold]
+        }
     }
     file copy -force [round_database $round] $build_dir/eco.odb
     file copy -force $build_dir/eco_round$round.spef $build_dir/eco_extracted.spef
@@ -89,17 +97,36 @@ set_route_adjustment
 set_dont_use $place_dont_use
 set_dont_use $eco_dont_use
 
+# SPARE CELLS
+# Spare cells and their tie nets must stay exactly as placed, since a later metal change
+# builds on them. They time nothing, so only the electrical repair could reach them.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+    set_dont_touch $spare_cells
+    set_dont_touch [get_nets -quiet -of_objects $spare_cells]
+}
+
 proc worst {scene direction} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $direction]]
 }
 
 # Slew over the limits, and hold at the ages that sign-off checks: aged at SS, fresh at FF.
+# Hold is read in the shift mode too, by holding the scan enable high, because both modes
+# have the same hold constraints and sign-off checks both. The session ends in func mode.
 proc misses {} {
+    global scan_enable_port
     set figures [dict create slew [sta::max_slew_violation_count] setup_ss [worst SS max]]
-    dict set figures hold_ss [worst SS min]
-    set_role_derates fast
-    dict set figures hold_ff [worst FF min]
-    set_role_derates slow
+    set hold_ss {}
+    set hold_ff {}
+    foreach value {1 0} {
+        set_case_analysis $value [get_ports $scan_enable_port]
+        lappend hold_ss [worst SS min]
+        set_role_derates fast
+        lappend hold_ff [worst FF min]
+        set_role_derates slow
+    }
+    dict set figures hold_ss [tcl::mathfunc::min {*}$hold_ss]
+    dict set figures hold_ff [tcl::mathfunc::min {*}$hold_ff]
     return $figures
 }
 
@@ -113,23 +140,53 @@ proc write_figures {figures} {
 set figures [misses]
 report_check_types -max_slew -max_capacitance -violators -digits 1
 dict with figures {
-    set clean [expr {$slew == 0 && $setup_ss >= 0 && $hold_ss >= 0 && $hold_ff >= 0}]
+    set clean [expr {$slew == 0 && $setup_ss >= $eco_clean_setup && min($hold_ss, $hold_ff) >= $eco_clean_hold}]
 }
 
-# A round that did not lower the slew misses, nor raise setup or hold, gained nothing.
+# GAIN
+# A round gains when a figure that missed the clean test, in this round or the one before,
+# improved. The figures that still miss and did not improve are named in the log.
 set gained 1
+set stalled {}
 if {$round > 0} {
     set input [open $build_dir/eco_round[expr {$round - 1}].txt]
     set previous [read $input]
     close $input
-    set gained [expr {[dict get $figures slew] < [dict get $previous slew] || \
-        [dict get $figures setup_ss] > [dict get $previous setup_ss] || \
-        min([dict get $figures hold_ss], [dict get $figures hold_ff]) > \
-            min([dict get $previous hold_ss], [dict get $previous hold_ff])}]
+    set gained 0
+    set slew [dict get $figures slew]
+    set previous_slew [dict get $previous slew]
+    if {$slew > 0 || $previous_slew > 0} {
+        if {$slew < $previous_slew} {
+            set gained 1
+        } elseif {$slew > 0} {
+            lappend stalled "$slew slew misses after $previous_slew in round [expr {$round - 1}]"
+        }
+    }
+    set setup [dict get $figures setup_ss]
+    set previous_setup [dict get $previous setup_ss]
+    if {min($setup, $previous_setup) < $eco_clean_setup} {
+        if {$setup > $previous_setup} {
+            set gained 1
+        } elseif {$setup < $eco_clean_setup} {
+            lappend stalled [format "setup SS %.1f ps after %.1f ps in round %d, clean test %.1f ps" \
+                $setup $previous_setup [expr {$round - 1}] $eco_clean_setup]
+        }
+    }
+    set hold [expr {min([dict get $figures hold_ss], [dict get $figures hold_ff])}]
+    set previous_hold [expr {min([dict get $previous hold_ss], [dict get $previous hold_ff])}]
+    if {min($hold, $previous_hold) < $eco_clean_hold} {
+        if {$hold > $previous_hold} {
+            set gained 1
+        } elseif {$hold < $eco_clean_hold} {
+            lappend stalled [format "hold %.1f ps after %.1f ps in round %d, clean test %.1f ps" \
+                $hold $previous_hold [expr {$round - 1}] $eco_clean_hold]
+        }
+    }
 }
 if {$clean || !$gained || $round == $eco_rounds} {
     dict set figures changes 0
-    dict set figures gained $gained
+    dict set figures gained [expr {$clean || $gained}]
+    dict set figures stalled [join $stalled ", "]
     write_figures $figures
     exit
 }
@@ -170,7 +227,8 @@ global_route -start_incremental
 # r14x), met the spread but read 58.6 ps at its own input, 37 um from that net's driver.
 # The leaf buffer instead moves half way from its driver towards the centre of its
 # registers, where that brings its farthest register closer, so that neither its input
-# nor its output wire takes the whole distance.
+# nor its output wire takes the whole distance. The tree stage now makes the same move
+# instead of a relay, so this part finds nothing there and is kept as a safety net.
 proc clone_leaf_buffer {model loads} {
     global block clock_clones
     set xs [lmap load $loads {lindex [instance_centre [$load getInst]] 0}]
@@ -350,13 +408,14 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # HOLD REPAIR
 # Hold is repaired fresh at both corners, as sign-off checks FF, and aged once more only
 # where SS then misses, so that no buffer goes in for aged hold at FF, which is not
-# checked. The scan enable is left free, so that shift paths are repaired too.
+# checked. The scan enable is left free, so that shift paths are repaired too. The setup
+# margin is passed on, so that hold buffers do not spend what the setup repair gained.
 unset_case_analysis [get_ports $scan_enable_port]
 set_role_derates fast
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_role_derates slow
 if {[worst SS min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
 set_case_analysis 0 [get_ports $scan_enable_port]
 
@@ -508,4 +567,5 @@ if {$drc_count} {
 
 dict set figures changes $changes
 dict set figures gained $gained
+dict set figures stalled {}
 write_figures $figures
