@@ -28,11 +28,31 @@ if {[info exists ::env(VIEW_MODE)]} {
     read_sdc constraints/narew_acl_$mode.sdc
     write_sdc -no_timestamp $view_dir/narew_acl_${mode}_$corner.sdc
     puts "CONSTRAINTS $mode at $corner ($role) written to $view_dir/narew_acl_${mode}_$corner.sdc"
+
+    # PORT DRIVER SLEWS
+    # The timing model's tables are centred on the transition that the locked driving cell
+    # gives at each input. The SPEF is read again because the timer keeps the net models
+    # from before the constraints' loads.
+    if {$mode eq "func"} {
+        read_spef $view_dir/narew_acl_$corner.spef
+        sta::worst_slack_cmd max
+        set slew_path $build_dir/views_port_slews_$corner.txt
+        set output [open $slew_path w]
+        foreach port [all_inputs] {
+            set slews {}
+            foreach property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} {
+                lappend slews [format %.4f [get_property $port $property]]
+            }
+            puts $output "[get_full_name $port] $slews"
+        }
+        close $output
+        puts "SLEWS of [llength [all_inputs]] inputs written to $slew_path"
+    }
     exit
 }
 
 # The slow session also writes the views that do not depend on the corner.
-set expected [list narew_acl_$corner.lib narew_acl_$corner.spef narew_acl_func_$corner.sdc narew_acl_shift_$corner.sdc]
+set expected [list narew_acl_$corner.lib narew_acl_${corner}_early.lib narew_acl_$corner.spef narew_acl_func_$corner.sdc narew_acl_shift_$corner.sdc]
 if {$corner eq "SS"} {
     lappend expected narew_acl.lef narew_acl.v
 }
@@ -41,8 +61,7 @@ foreach name $expected {
 }
 
 # LAYOUT
-# Exactly one corner is loaded. With both, write_timing_model gives the fast view the slow
-# clock-to-output, which hides hold misses at the top.
+# Exactly one corner is loaded, so that no figure of the timing model mixes corners.
 read_corner_libraries $corner
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
@@ -183,9 +202,43 @@ if {$routed == 0} {
     read_spef $spef
 }
 
+# CLOCK GATES
+# The falling arc from CLK to GCLK of the kit's clock gates holds only when
+# "(ENA) + (!ENA * SE)", which OpenSTA takes as no edge once SE is held at 1. Shift mode
+# would then leave every gated register out of the mean clock arrival and pick another
+# reference pin than signoff, so the mode sessions read run-time copies without that
+# condition, as signoff does.
+file mkdir $build_dir/views_liberty
+foreach file [corner_libraries $corner] {
+    if {![string match *_SEQ_* $file]} continue
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+        error "$file: no clock gate condition found to drop"
+    }
+    set output [open $build_dir/views_liberty/[file tail $file] w]
+    puts -nonewline $output $text
+    close $output
+}
+
+# MODE SESSIONS
+# Sessions of their own, one for each mode and both at once, write the constraints as
+# signoff reads them, driving cell included. This session cannot replace the model's copy,
+# because an input delay with a reference pin cannot be unset. The functional session also
+# gives the port slews that the timing model is built around, so they start here.
+file delete $build_dir/views_port_slews_$corner.txt
+set sessions {}
+foreach mode {func shift} {
+    set ::env(VIEW_MODE) $mode
+    lappend sessions $mode [open "|openroad -exit -no_splash -threads 1 flow/views.tcl 2>@1"]
+}
+unset ::env(VIEW_MODE)
+
 # CONSTRAINTS
-# write_timing_model counts the clock port's driving cell into every arc, so the views
-# are timed from a run-time copy of the functional constraints without set_driving_cell.
+# The model is timed from a run-time copy of the functional constraints without
+# set_driving_cell, because its tables take the port transitions as their index.
 set source_sdc constraints/narew_acl_func.sdc
 set view_sdc $build_dir/views_func_$corner.sdc
 set input [open $source_sdc]
@@ -215,62 +268,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) $role
 read_sdc $view_sdc
 
-# TIMING MODEL
-# write_timing_model drops every set_timing_derate and the clock uncertainty, so the model
-# holds the corner's nominal delays and the top applies its own derates and uncertainty.
-set lib_path $view_dir/narew_acl_$corner.lib
-write_timing_model -library_name narew_acl_$corner -cell_name narew_acl $lib_path
-
-# The model lists VDD and VSS as signal inputs without arcs. They become supply pins at the
-# corner's voltage, so that the top does not time them.
-set input [open $lib_path]
-set model [read $input]
-close $input
-if {![regexp {nom_voltage\s*:\s*([\d.]+)\s*;} $model -> voltage]} {
-    error "$lib_path has no nom_voltage"
-}
-set supplies [dict create VDD primary_power VSS primary_ground]
-dict for {supply type} $supplies {
-    set pattern "\n(\\s*)pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[\\d.\]+;\\s*\\}"
-    if {![regsub $pattern $model "\n\\1pg_pin(\"$supply\") {\n\\1  voltage_name : $supply;\n\\1  pg_type : $type;\n\\1}" model]} {
-        error "$lib_path: the model's $supply pin has another form than expected"
-    }
-}
-regsub {(\n(\s*)nom_voltage[^\n]*)} $model "\\1\n\\2voltage_map (VDD, $voltage);\n\\2voltage_map (VSS, 0.0);" model
-set output [open $lib_path w]
-puts -nonewline $output $model
-close $output
-
-# CLOCK GATES
-# The falling arc from CLK to GCLK of the kit's clock gates holds only when
-# "(ENA) + (!ENA * SE)", which OpenSTA takes as no edge once SE is held at 1. Shift mode
-# would then leave every gated register out of the mean clock arrival and pick another
-# reference pin than signoff, so the mode sessions read run-time copies without that
-# condition, as signoff does.
-file mkdir $build_dir/views_liberty
-foreach file [corner_libraries $corner] {
-    if {![string match *_SEQ_* $file]} continue
-    set input [open $file]
-    set text [read $input]
-    close $input
-    set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count == 0} {
-        error "$file: no clock gate condition found to drop"
-    }
-    set output [open $build_dir/views_liberty/[file tail $file] w]
-    puts -nonewline $output $text
-    close $output
-}
-
-# Sessions of their own, one for each mode and both at once, write the constraints as
-# signoff reads them, driving cell included. This session cannot replace the model's copy,
-# because an input delay with a reference pin cannot be unset.
-set sessions {}
-foreach mode {func shift} {
-    set ::env(VIEW_MODE) $mode
-    lappend sessions $mode [open "|openroad -exit -no_splash -threads 1 flow/views.tcl 2>@1"]
-}
-unset ::env(VIEW_MODE)
+set mode_failures 0
 foreach {mode session} $sessions {
     set log [read $session]
     set output [open $build_dir/views_${mode}_$corner.log w]
@@ -278,8 +276,15 @@ foreach {mode session} $sessions {
     close $output
     if {[catch {close $session} message]} {
         puts "FAIL the $mode constraints session stopped: $message, see $build_dir/views_${mode}_$corner.log"
+        incr mode_failures
     }
 }
+if {$mode_failures} {
+    exit 1
+}
+
+# TIMING MODEL
+source flow/timing_model.tcl
 
 # RESULT
 set missing 0
@@ -302,6 +307,13 @@ set ::env(VIEW_CHECK_ODB) $build_dir/final.odb
 set ::env(VIEW_CHECK_DIR) $view_dir
 set ::env(VIEW_CHECK_CORNER) $corner
 set failed [catch {exec openroad -exit -no_splash -threads 1 scripts/check_views.tcl 2>@1} report]
+puts $report
+if {$failed} {
+    exit 1
+}
+
+# The test top with the model against the test top with the netlist and SPEF.
+set failed [catch {exec scripts/check_models.sh $corner $view_dir 2>@1} report]
 puts $report
 if {$failed} {
     exit 1

@@ -430,7 +430,7 @@ judge [expr {[string match {*DESIGN "narew_acl"*} $spef_header] && $spef_nets ==
     "$corner parasitics for $spef_nets nets, the database has $routed routed signal nets"
 
 # TIMING MODEL
-# write_timing_model gives the clock ports their insertion delay as min_clock_tree_path and
+# The model gives the clock ports their insertion delay as min_clock_tree_path and
 # max_clock_tree_path arcs. A port that the functional mode holds by set_case_analysis, and
 # an input that reaches no cell, has no arc.
 set lib_path $view_dir/narew_acl_$corner.lib

@@ -16,7 +16,8 @@ fi
 status=0
 inputs=("$build/flow/final.odb" "$build/flow/scan_chains_cts.txt")
 for corner in $corners; do
-    inputs+=("$build/flow/views/narew_acl_$corner.lib" "$build/flow/views_func_$corner.sdc")
+    inputs+=("$build/flow/views/narew_acl_$corner.lib" "$build/flow/views_func_$corner.sdc"
+             "$build/flow/model_check/model_check_$corner.txt")
     if [ -n "$report" ]; then
         inputs+=("$report/parasitics_$corner.spef")
     fi
@@ -64,13 +65,14 @@ done
 # FRAGMENTS
 # Every line of a known kind must have its exact form, and every section must be there at
 # both corners, before any fragment is written.
-python3 - "$out" "$run" <<'EOF'
+python3 - "$out" "$run" "$build/flow/model_check" <<'EOF'
 import re
 import sys
 from pathlib import Path
 
 out = Path(sys.argv[1])
 run = sys.argv[2]
+model_check = Path(sys.argv[3])
 corners = ["SS", "FF"]
 number = r"-?\d+\.\d+"
 slack = r"[-+]\d+\.\d"
@@ -84,9 +86,8 @@ forms = {
     "CHAIN": rf"CHAIN (\d+): (\S+), (\d+) flops, scan_in y ({number}) um, scan_out y ({number}) um, "
              rf"(true data|inverted), (\d+) buffers",
     "VIEW": rf"VIEW (SS|FF) (\S+): capacitance ({number}) fF, clock tree path ({number}) to ({number}) ps rising",
-    "MODEL": rf"MODEL (SS|FF) (\S+) \((\S+)\) (setup|hold|clk to out): model ({number}) ps, full ({number}) ps",
 }
-key_fields = {"CLOCK": [1], "PORTS": [1], "MACRO": [1], "BOUND": [1], "CHAIN": [0], "VIEW": [1], "MODEL": [1, 3]}
+key_fields = {"CLOCK": [1], "PORTS": [1], "MACRO": [1], "BOUND": [1], "CHAIN": [0], "VIEW": [1]}
 failures = []
 found = {kind: {} for kind in forms}
 
@@ -123,9 +124,29 @@ for corner in corners:
     for kind, expected in required.items():
         if keys(kind, corner) != expected:
             failures.append(f"{kind} at {corner}: found {keys(kind, corner)}, expected {expected}")
-    for kind in ["PORTS", "MODEL"]:
-        if not keys(kind, corner) or keys(kind, corner) != keys(kind, corners[0]):
-            failures.append(f"{kind} at {corner}: found {keys(kind, corner)}, expected those of {corners[0]}")
+    if not keys("PORTS", corner) or keys("PORTS", corner) != keys("PORTS", corners[0]):
+        failures.append(f"PORTS at {corner}: found {keys('PORTS', corner)}, expected those of {corners[0]}")
+
+# Model check of make views: the worst difference of each port group and check
+group_form = rf"GROUP (SS|FF) (\S+) (setup|hold): ([-+]\d+\.\d+) ps at (\S+)"
+model_groups = {}
+for corner in corners:
+    path = model_check / f"model_check_{corner}.txt"
+    verdict = None
+    for line in path.read_text(errors="replace").splitlines():
+        if line.startswith("GROUP "):
+            match = re.fullmatch(group_form, line)
+            if not match or match.group(1) != corner:
+                failures.append(f"line not understood in {path}: {line}")
+                continue
+            model_groups[(corner, match.group(2), match.group(3))] = (match.group(4), match.group(5))
+        elif line.startswith("model check "):
+            verdict = line
+    if verdict is None or not verdict.startswith(f"model check {corner}: passed"):
+        failures.append(f"{path}: the model check did not pass ({verdict})")
+    print(verdict)
+if sorted(key[1:] for key in model_groups if key[0] == "SS") != sorted(key[1:] for key in model_groups if key[0] == "FF"):
+    failures.append("the model check covers other port groups at SS than at FF")
 chains = sorted(int(key[1]) for key in found["CHAIN"] if key[0] == "SS")
 if not chains or chains != list(range(len(chains))) or keys("CHAIN", "FF"):
     failures.append(f"scan chains {chains} at SS, {keys('CHAIN', 'FF')} at FF: expected 0 to N at SS only")
@@ -194,17 +215,17 @@ fragments["port_budgets.rst"] = list_table(
     ["Ports", "Clock", "Input delay (ps)", "Output delay (ps)", "Setup slack at SS (ps)", "Worst setup path at SS",
      "Hold slack at FF (ps)", "Worst hold path at FF", "Run"], rows)
 
-# Timing models against full timing
+# Timing models against the netlist on the test top
 rows = []
-for corner, port, check in [key for key in found["MODEL"] if key[0] == "SS"]:
-    clock = found["MODEL"][(corner, port, check)][2]
-    row = [f"{port} ({clock.removesuffix('_clk')})", check]
-    for model_corner in corners:
-        _, _, _, _, model, full = found["MODEL"][(model_corner, port, check)]
-        row += [ps(model), ps(full)]
-    rows.append(row + [run])
-fragments["model_check.rst"] = simple_table(
-    ["Port (clock)", "Check", "SS model", "SS full", "FF model", "FF full", "Run"], rows)
+for (corner, group, check), (difference, port) in model_groups.items():
+    if corner != "SS":
+        continue
+    ff_difference, ff_port = model_groups[("FF", group, check)]
+    rows.append([", ".join(literal(name) for name in group.split(",")), check,
+                 signed(difference), literal(port), signed(ff_difference), literal(ff_port), run])
+fragments["model_check.rst"] = list_table(
+    ["Ports", "Check", "SS model less netlist (ps)", "SS worst port", "FF model less netlist (ps)",
+     "FF worst port", "Run"], rows)
 
 # Scan chains
 rows = []

@@ -160,25 +160,13 @@ foreach line [split $annotation \n] {
 }
 puts "FIGURES $part $corner: [expr {$corner eq "SS" ? "aged" : "fresh"}], $database, $spef, $constraints, $unannotated drivers bare on nets without wire"
 
-# TIMING MODEL AGAINST FULL TIMING
-# The model's setup and hold values count from the clock port's edge without uncertainty,
-# so the full values are taken from each port's worst path in the same terms: the data
-# delay from the port, the capture clock's delay and the library's check.
+# TIMING MODEL CLOCK PINS
 if {$part eq "model"} {
     set input [open $view]
     set liberty [read $input]
     close $input
     if {![regexp "^library \\(narew_acl_$corner\\)" $liberty]} {
         stop "$view is not the $corner view of narew_acl"
-    }
-    set input [open $constraints]
-    set constraint_text [read $input]
-    close $input
-    if {[regexp -line {^\s*set_driving_cell} $constraint_text]} {
-        stop "$constraints sets a driving cell, so it is not what the models were written from"
-    }
-    if {![regexp -line {^\s*set_load\s+([\d.]+)\s+\[all_outputs\]\s*$} $constraint_text -> output_load]} {
-        stop "no set_load on all outputs in $constraints"
     }
 
     # Clock pins
@@ -207,68 +195,6 @@ if {$part eq "model"} {
         puts [format "VIEW %s %s: capacitance %.2f fF, clock tree path %.1f to %.1f ps rising" $corner $clock $capacitance {*}$tree]
     }
 
-    # Ports
-    set model_ports {
-        hdr_valid setup hdr_valid hold hdr_meta[17] setup hdr_meta[17] hold
-        vrd_ready setup vrd_ready hold reg_wdata[5] setup reg_wdata[5] hold
-        hdr_ready {clk to out} vrd_valid {clk to out} reg_ack {clk to out}
-    }
-    foreach {port check} $model_ports {
-        set start [string first "pin(\"$port\") \{" $liberty]
-        if {$start < 0} {
-            stop "$view has no pin $port"
-        }
-        set pin_group [liberty_group $liberty $start]
-        set type [dict get {setup setup_rising hold hold_rising {clk to out} rising_edge} $check]
-        set tables [dict get {setup {rise_constraint fall_constraint} hold {rise_constraint fall_constraint} {clk to out} {cell_rise cell_fall}} $check]
-        set at [string first "timing_type : $type;" $pin_group]
-        if {$at < 0 || [string first "timing_type : $type;" $pin_group [expr {$at + 1}]] >= 0} {
-            stop "$view: not exactly one $type arc on $port"
-        }
-        set timing [liberty_group $pin_group [string last "timing()" $pin_group $at]]
-        if {![regexp {related_pin : "([^"]+)";} $timing -> clock]} {
-            stop "$view: $type arc of $port has no related pin"
-        }
-        set values {}
-        foreach table $tables {
-            set value [liberty_table $timing $table $output_load]
-            if {$value eq ""} {
-                stop "$view: $table of $port at $output_load fF not understood"
-            }
-            lappend values $value
-        }
-        set model [tcl::mathfunc::max {*}$values]
-
-        if {$check eq "clk to out"} {
-            set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1]
-        } else {
-            set ends [find_timing_paths -from [get_ports $port] -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1]
-        }
-        set full ""
-        foreach end $ends {
-            set path_clock [get_full_name [get_property $end endpoint_clock]]
-            if {$path_clock ne $clock} {
-                stop "$port: $check path captured by $path_clock, the model's arc by $clock"
-            }
-            set arrival [sta::time_sta_ui [$end data_arrival_time]]
-            if {$check eq "clk to out"} {
-                set value $arrival
-            } else {
-                set start_arrival [get_property [lindex [get_property $end points] 0] arrival]
-                set data [expr {$arrival - $start_arrival}]
-                set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
-                set margin [sta::time_sta_ui [$end margin]]
-                set value [expr {$check eq "setup" ? $data + $margin - $clock_delay : $clock_delay + $margin - $data}]
-            }
-            if {$full eq "" || $value > $full} {
-                set full $value
-            }
-        }
-        if {$full eq ""} {
-            stop "$port: no $check path in full timing"
-        }
-        puts [format "MODEL %s %s (%s) %s: model %.1f ps, full %.1f ps" $corner $port $clock $check $model $full]
-    }
     puts "figures model $corner: done"
     exit
 }
