@@ -19,12 +19,14 @@ export NUM_CORES FLOW_HOME NAREW_RTL
 LIBRARY_SCRIPTS := flow/settings.tcl flow/common.tcl
 FUNC_SDC        := constraints/narew_acl_func.sdc
 
-.PHONY: synth floorplan pdn scan place flow-ci flow-checks floorplan-check congestion FORCE
+.PHONY: synth floorplan pdn scan global-place spares place flow-ci flow-checks floorplan-check congestion FORCE
 
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+global-place: $(BUILD)/global_place.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
 flow-ci: place
 
@@ -83,9 +85,25 @@ $(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan.tcl $(LIBRARY_SCRIPTS) FORCE
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	$(call run_stage,flow/scan.tcl)
 
+# GLOBAL PLACEMENT
+$(BUILD)/global_place.stamp: $(BUILD)/scan.odb flow/global_place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/global_place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	$(call run_stage,flow/global_place.tcl)
+
+# SPARE CELLS
+# Placed after global placement, so that the placer sees the same netlist as before they
+# were added, and legalized around.
+$(BUILD)/spares.stamp: $(BUILD)/global_place.odb flow/spares.tcl $(LIBRARY_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/global_place.odb flow/spares.tcl $(LIBRARY_SCRIPTS))
+
+$(BUILD)/spares.odb: $(BUILD)/spares.stamp
+	$(call run_stage,flow/spares.tcl)
+
 # PLACEMENT
-$(BUILD)/place.stamp: $(BUILD)/scan.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD)/scan.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
+$(BUILD)/place.stamp: $(BUILD)/spares.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD)/spares.odb flow/place.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run_stage,flow/place.tcl)
@@ -154,11 +172,15 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view mixes corners. The SS session also writes
-# the abstract LEF and the netlist, and each session ends with scripts/check_views.tcl.
+# the abstract LEF and the netlist. Each session ends with scripts/check_views.tcl and
+# with scripts/check_models.sh, which times the test top of tests/cases with the
+# corner's timing models and again with the netlist and SPEF.
 .PHONY: views
 views: $(BUILD)/views/narew_acl_SS.lib $(BUILD)/views/narew_acl_FF.lib $(BUILD)/final.gds
 
-$(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/check_views.tcl $(LIBRARY_SCRIPTS) $(FUNC_SDC) constraints/narew_acl_shift.sdc
+MODEL_CHECK := flow/timing_model.tcl scripts/check_models.sh scripts/check_models.tcl \
+               tests/cases/narew_acl_test_top.v tests/cases/narew_acl_test_top.sdc
+$(BUILD)/views/narew_acl_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/check_views.tcl $(MODEL_CHECK) $(LIBRARY_SCRIPTS) $(FUNC_SDC) constraints/narew_acl_shift.sdc
 	@echo "openroad flow/views.tcl ($*) -> $(BUILD)/views_$*.log"
 	@VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || \
 	    { tail -n 40 $(BUILD)/views_$*.log; exit 1; }
@@ -190,6 +212,8 @@ own-checks: $(BUILD)/final.odb
 	grep -E '^(SLVT|PASS|FAIL)' $(REPORT)/slvt.log; \
 	CHECK_ODB=$(BUILD)/final.odb DIE_AREA_UM2=$(DIE_AREA_UM2) $(OPENROAD) scripts/check_outline.tcl > $(REPORT)/outline.log 2>&1 || status=1; \
 	grep -E '^(OUTLINE|PASS|FAIL)' $(REPORT)/outline.log; \
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl > $(REPORT)/spares.log 2>&1 || status=1; \
+	grep -E '^(SPARES|PASS|FAIL)' $(REPORT)/spares.log || echo "FAIL spare check printed no result"; \
 	M7_CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_m7_routed.tcl > $(REPORT)/m7.log 2>&1 || status=1; \
 	grep -E '^(M7|PASS|FAIL)' $(REPORT)/m7.log; \
 	tests/sim/run_reset_4state.sh > $(REPORT)/reset_4state.log 2>&1 || status=1; \
@@ -197,6 +221,18 @@ own-checks: $(BUILD)/final.odb
 	tests/sim/run_scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains_cts.txt > $(REPORT)/scan_shift.log 2>&1 || status=1; \
 	grep -E 'SCAN SHIFT' $(REPORT)/scan_shift.log || echo "FAIL scan shift simulation did not finish"; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# Spare cells of a database (the final one unless SPARE_ODB names another): counts by
+# type, area share, reach from every logic cell to a group with a free flip-flop, and
+# that every spare is fixed, tied at its inputs and open at its outputs.
+SPARE_ODB ?= $(BUILD)/final.odb
+.PHONY: spare-check
+spare-check: $(SPARE_ODB)
+	@mkdir -p $(REPORT)
+	@CHECK_ODB=$(SPARE_ODB) $(OPENROAD) scripts/check_spares.tcl > $(REPORT)/spares.log 2>&1; \
+	status=$$?; \
+	grep -E '^(SPARES|PASS|FAIL|  |spare check)' $(REPORT)/spares.log || { echo "FAIL spare check printed no result"; status=1; }; \
 	exit $$status
 
 # SIGN-OFF
