@@ -148,6 +148,9 @@ proc check_spares {block} {
                 }
             } elseif {![string match TIE* [[$inst getMaster] getName]] && $net ne "NULL"} {
                 error "spare output [$inst getName]/[[$iterm getMTerm] getName] drives net [$net getName]"
+            } elseif {[string match TIEHI* [[$inst getMaster] getName]] && \
+                    ($net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]])} {
+                error "spare TIEHI [$inst getName] is not alone on its own net"
             }
         }
     }

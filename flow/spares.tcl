@@ -138,6 +138,11 @@ proc place_group {x y} {
             $inst setPlacementStatus FIRM
             if {$cell_index == 0} {
                 [$inst findITerm L] connect $tie_net
+            } elseif {[string match TIEHI* [$master getName]]} {
+                # A TIEHI has no input, and write_verilog leaves out an instance without a
+                # connected pin, so the netlist of the views and of sign-off would lack a
+                # cell that the layout holds. Its output gets a net of its own, with no load.
+                [$inst findITerm H] connect [odb::dbNet_create $block ${name}_hi$row_index]
             } else {
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} {

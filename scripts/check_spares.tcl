@@ -123,7 +123,8 @@ judge [expr {![llength $unnamed] && ![llength $incomplete]}] \
 
 # CONNECTIONS
 # Every input is on a net driven by a spare tie cell, and every output is open but the
-# TIELO's own. A flop is free while D, SI, SE and CLK are on its group's tie nets and QN is open.
+# TIELO's own and the TIEHI's, which is alone on a net of its own so that the netlist keeps
+# the cell. A flop is free while D, SI, SE and CLK are on its group's tie nets and QN is open.
 set loose {}
 set unfixed {}
 set free_flops [dict create]
@@ -150,7 +151,11 @@ foreach inst $spares {
             }
         } elseif {$net ne "NULL"} {
             set free 0
-            if {![string match TIELO* [$master getName]]} {
+            if {[string match TIEHI* [$master getName]]} {
+                if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+                    lappend loose "$pin drives [$net getName], which has other pins"
+                }
+            } elseif {![string match TIELO* [$master getName]]} {
                 lappend loose "$pin drives [$net getName]"
             }
         }
