@@ -201,6 +201,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,575
+   * - :doc:`r16_spares_first` (r16)
+     - 202ce09
+     - 4
+     - final database with 73 spare groups; stopped in the views (73 spare
+       TIEHI cells missing from the netlist)
+     - \-
+     - +9.4 (ECO's own)
+     - 0
+     - +6.5 (ECO's own)
+     - 0
+     - 0
+     - 7,740
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
