@@ -76,6 +76,7 @@ if {$spef ne ""} {
         exit 1
     }
     set bare_routed {}
+    set open_spare_outputs 0
     foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
@@ -90,7 +91,10 @@ if {$spef ne ""} {
             exit 1
         }
         set loads [llength [lmap iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-        if {$net eq "NULL" || [$net getWire] ne "NULL" || $loads > 0} {
+        if {$net eq "NULL" && [llength $pin] && [string match ${spare_prefix}* $name]} {
+            # A spare's output stays open until a metal-only change uses it: nothing to time.
+            incr open_spare_outputs
+        } elseif {$net eq "NULL" || [$net getWire] ne "NULL" || $loads > 0} {
             lappend bare_routed $name
         }
     }
@@ -98,7 +102,7 @@ if {$spef ne ""} {
         puts "FAIL [llength $bare_routed] drivers of routed nets or of nets with loads and no wire, and $partial partly without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
         exit 1
     }
-    append parasitics ", $unannotated drivers bare on nets without wire"
+    append parasitics ", [expr {$unannotated - $open_spare_outputs}] drivers bare on nets without wire, $open_spare_outputs open spare outputs without a net"
 }
 puts "CLOCK CHECK $database, SS with late derates, $parasitics"
 puts "CLOCK CHECK limits: spread $spread_limit ps, insertion $insertion_limit ps, clock transition $slew_limit ps"

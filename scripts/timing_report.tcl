@@ -196,10 +196,12 @@ proc net_loads {net} {
 }
 
 set bare_routed {}
+set open_spare_outputs 0
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set term [$block findBTerm $name]
+    set inst NULL
     if {$term eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> instance pin_name] && [set inst [$block findInst $instance]] ne "NULL"} {
         set term [$inst findITerm $pin_name]
     }
@@ -207,7 +209,11 @@ foreach line [split $annotation \n] {
         stop "parasitic annotation line not understood: $line"
     }
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getWire] ne "NULL" || [net_loads $net]} {
+    if {$net eq "NULL" && $inst ne "NULL" && [is_spare $inst]} {
+        # A spare's output stays open until a metal-only change uses it: no net, nothing
+        # to time. Any other driver without a net fails below.
+        incr open_spare_outputs
+    } elseif {$net eq "NULL" || [$net getWire] ne "NULL" || [net_loads $net]} {
         lappend bare_routed $name
     } else {
         puts "PARASITICS bare driver $name on [$net getName], a net without wire"
@@ -216,7 +222,7 @@ foreach line [split $annotation \n] {
 if {[llength $bare_routed]} {
     stop "[llength $bare_routed] drivers of routed nets or of nets with loads and no wire without parasitics, such as [join [lrange $bare_routed 0 4] {, }]"
 }
-append parasitics ", $unannotated drivers bare on nets without wire"
+append parasitics ", [expr {$unannotated - $open_spare_outputs}] drivers bare on nets without wire, $open_spare_outputs open spare outputs ($spare_prefix*) without a net"
 set aging [expr {$corner eq "SS" ? "aged" : "fresh"}]
 puts "TIMING $mode $corner $aging, $parasitics, clocks propagated$scan_note, [join $constraints { }]"
 
