@@ -148,12 +148,15 @@ foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set term [$block findBTerm $name]
+    set inst NULL
     if {$term eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> instance pin_name] && [set inst [$block findInst $instance]] ne "NULL"} {
         set term [$inst findITerm $pin_name]
     }
     if {$term eq "NULL"} {
         stop "parasitic annotation line not understood: $line"
     }
+    # A spare's open output has no net and nothing to time.
+    if {[$term getNet] eq "NULL" && $inst ne "NULL" && [is_spare $inst]} continue
     if {[$term getNet] eq "NULL" || [[$term getNet] getWire] ne "NULL"} {
         stop "routed net of $name without parasitics in $spef"
     }
@@ -301,7 +304,13 @@ if {$corner eq "SS"} {
 if {[llength [all_registers -fall_clock [all_clocks]]]} {
     stop "[llength [all_registers -fall_clock [all_clocks]]] registers on the falling edge, whose arrival is not measured"
 }
+set spare_clock_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Spare flip-flops have their clock pins tied and stay out of the arrivals.
+    if {[string match ${spare_prefix}* [get_full_name $pin]]} {
+        incr spare_clock_pins
+        continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
         stop "[get_full_name $pin] is reached by [llength $clocks] clocks"
@@ -313,6 +322,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         incr macro_pins($clock)
     }
 }
+puts "SPARES $corner: $spare_clock_pins spare flip-flop clock pins (${spare_prefix}*) left out of the clock arrivals"
 foreach clock {core_clk reg_clk} {
     if {![info exists late($clock)]} {
         stop "no register clock pin on $clock"
