@@ -213,6 +213,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,740
+   * - :doc:`r17_own_checks_on_spares` (r17)
+     - b60e27a
+     - 4
+     - GDS, views and SIGNOFF PASS in one run; the timing report and clock
+       check failed on the spares' open outputs
+     - 52,887
+     - +9.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,739
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

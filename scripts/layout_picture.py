@@ -36,7 +36,10 @@ with open(boxes_file) as handle:
         if group == "die":
             die = db.DBox(x0, y0, x1, y1)
             continue
-        label, colour = groups.get(group, other)
+        if group.startswith("spare_"):
+            label, colour = "spare cells", 0x000000
+        else:
+            label, colour = groups.get(group, other)
         if label not in layers:
             layers[label] = (layout.layer(len(layers) + 1, 0), colour)
         top.shapes(layers[label][0]).insert(db.DBox(x0, y0, x1, y1))
