@@ -741,6 +741,93 @@ hash) and from mutant survivors (testbench only). A later RTL change needs a
 reason from a report, a review or a failing test, and is made as an ECO patch
 on the frozen design.
 
+ECO readiness
+-------------
+
+The base layers carry spare cells, so that a functional fix found after the
+base masks are frozen can be made in the metal layers alone. The spares come
+in groups of two rows, placed by the spare stage (``flow/spares.tcl``)
+after global placement and before legalization. Every spare is named with the prefix
+``spare_``, is fixed in place, has its inputs on its row's TIELO and leaves
+its outputs open.
+
+=========  =====  ==========================================================
+Cell       Count  Use in a fix
+=========  =====  ==========================================================
+SDFHx1     2      new register bits, with a scan input so that they can join
+                  a chain
+ICGx1      1      clock gate for a new register with an enable
+NAND2x1    2      decode and enable terms
+NOR2x1     2      decode and enable terms
+INVx2      2      polarity
+AOI21x1    1      set and clear terms of a control bit
+OAI21x1    1      set and clear terms of a control bit
+AOI22x1    1      two-way select, inverted
+OAI22x1    1      two-way select of active-low terms
+AO22x1     1      two-way select (the library has no plain multiplexer among
+                  the cells the flow uses)
+XOR2x2     1      parity, counter and compare bits
+BUFx4      1      a new long net or a port-side load
+TIELOx1    2      ties the row's inputs, released one input at a time
+TIEHIx1    1      a constant 1 for the fix
+=========  =====  ==========================================================
+
+- A group holds 19 cells in 2.5 um2 and two rows of 5.1 and 6.0 um.
+- Every cell is LVT, the flavour of the flip-flops and of most logic, so
+  spares do not add to the SLVT share. Drives are the smallest that the flow
+  itself uses (the flow bars the xp cells), with an x2 inverter and XOR and an
+  x4 buffer for the loads of a longer new net.
+- The flip-flops are scan flip-flops with SE and SI tied low. A register that
+  a fix adds can then be stitched into a chain in metal, at the cost of a new
+  chain order and a new scan-shift simulation. A plain flip-flop would leave
+  the new register out of the scan.
+- The flip-flops' CLK pins are tied low and stay outside the clock tree. A
+  fix connects a spare flip-flop to the nearest leaf clock net. The leaf
+  gains one pin of 0.46 fF and a short wire, against the 5 to 12 flip-flops
+  (10th to 90th percentile in r15) that a leaf already drives. The leaf's
+  other registers then arrive slightly later, which the fix's own timing run
+  on the extracted layout must show. ``scripts/spare_clock_cost.tcl`` puts
+  each group's first spare flip-flop on its nearest leaf in turn: on the
+  final database of r18 the leaf's registers arrived 0.5 ps later at the
+  median and 5.9 ps at most (placement estimate at SS, *Narew-ACL
+  integration notes*, section Spare cells).
+- Spares are kept by their placement status (FIRM, FIXED in the DEF), and
+  carry no ``dont_touch`` while the tree is built, because ``dont_touch`` on
+  a flip-flop stops the tree builder. From the tree's timing repair on, the
+  tree and ECO stages mark the spares and their tie nets ``dont_touch`` for
+  the repair commands, and the final database keeps those marks: a
+  metal-only change lifts them on the cells and nets it uses. Every stage
+  from the spare stage on ends with a check that no spare moved, changed
+  cell or status, or lost a tie (``check_spares`` in ``flow/common.tcl``).
+
+Groups stand on a lattice over the core whose lines lie at most 22 um apart,
+with points at most 44 um apart along a line and offset by half a step from
+one line to the next. A point that falls on a macro is dropped unless rows lie
+within 6 um of it. A denser lattice of 32 um serves two regions, the east
+side (register core, counters and the stage defaults) and the band of mask
+profiles south of the rule SRAMs, because a control fix most often touches
+register decoding, counter updates and the stage configuration. Groups are
+then added where a row site is still more than 22 um from a spare flip-flop,
+mostly in the SRAM pin channels and at the die's corners. Every logic cell is
+therefore within 25 um (Manhattan) of a group with a free flip-flop, which
+``make spare-check`` measures on the final layout.
+
+The figures of the release run r18 (spare stage log, and ``make spare-check``
+on the final database):
+
+==================================  ==========================================
+Figure                              Value (r18)
+==================================  ==========================================
+groups                              73 (53 on the lattice, 20 for coverage)
+spare cells                         1,387 (146 flip-flops, 73 clock gates)
+spare area                          183.1 um2, 2.37% of 7,740.1 um2 of
+                                    standard cells (at least 1.5%)
+farthest logic cell from a group    20.8 um (at most 25 um)
+with a free flip-flop
+farthest row site from a spare      21.2 um at the spare stage, on the
+flip-flop                           globally placed layout (lattice aim 22 um)
+==================================  ==========================================
+
 Verification
 ------------
 

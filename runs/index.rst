@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
 the tree it uses propagated clocks and global-route parasitics, and the
-figures of r10, r12, r13, r14 and r15 come from the sign-off run on extracted
+figures of r10, r12 to r15, r17 and r18 come from the sign-off run on extracted
 parasitics. DRC for those runs is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
@@ -225,6 +225,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,739
+   * - :doc:`r18_release_1_2` (r18)
+     - 5dc259b
+     - 4
+     - GDS, views and sign-off in one uninterrupted run with spare cells,
+       every own check passing (release 1.2)
+     - 52,886
+     - +4.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,740
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
@@ -266,3 +278,8 @@ An eighth run, on a clean clone of commit d4a5af9, passed all seven steps in
 A ninth run, on a clean clone of commit f7358e5 (after r15 was recorded),
 passed all seven steps in 872 s (function checks 194 s beside the flow, flow
 779 s, flow checks 93 s, ``signoff --early`` 66 s, floorplan check 32 s).
+A tenth run, on a clean clone of commit 6b5dc6b (spare cells in the flow,
+after r18), with an empty HOME and ``.ci/run``'s 15 threads on an otherwise
+idle machine, passed all seven steps in 447 s (function checks 112 s beside
+the flow, flow 391 s, flow checks 54 s, ``signoff --early`` 34 s, floorplan
+check 15 s).
