@@ -37,8 +37,8 @@ typical-only SRAM views or the assumed macro power are marked as estimates.
 |---|---|---|---|
 | Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r18 |
 | Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r18 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow's floor +3.0 ps | +4.7 ps, between registers | sign-off, r18 |
-| Hold, aged at SS and fresh at FF | slack at least 0; the flow's floor +4.5 ps at FF | +20.4 ps at SS; +6.6 ps at FF, into an SRAM address (estimate) | sign-off, r18 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow aims at +3.0 ps | +4.7 ps, between registers | sign-off, r18 |
+| Hold, aged at SS and fresh at FF | slack at least 0; the flow aims at +4.5 ps at FF | +20.4 ps at SS; +6.6 ps at FF, into an SRAM address (estimate) | sign-off, r18 |
 | Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 86.0 ps at SS; clock: none over, worst 45.1 ps at SS | sign-off, and `scripts/timing_report.sh`, r18 |
 | Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.9 to 325.1 ps: spread 65.2 ps, extracted | `scripts/clock_tree_check.sh`, r18 |
 | Clock-tree wire on M6 and M7 | at least 90% | 90.9% of 8,973.4 um, 532 trunk nets | `scripts/timing_report.sh`, r18 |
@@ -70,7 +70,7 @@ scripts that the flow and its checks do not run (`scripts/spare_clock_cost.tcl`,
 `scripts/integration_figures.tcl` and `scripts/layout_picture.py`).
 
 Changed from 1.1 (commit d2305ed, tag `v1.1`, release run r15, signed off;
-1.1 still builds from its tag):
+its tag is kept, and 1.1 was not rebuilt for this release):
 
 - Spare cells: a stage after global placement puts 73 groups of 19 cells
   (1,387 cells, 183.1 um2, 2.37% of the cell area) on a lattice through the
@@ -88,8 +88,9 @@ Changed from 1.1 (commit d2305ed, tag `v1.1`, release run r15, signed off;
 - Margins against 1.1 (r15 to r18): setup at SS +3.2 to +4.7 ps, hold at FF
   +4.5 to +6.6 ps, clock layer share 90.9% to 90.9%, core_clk spread 66.1 to
   65.2 ps, worst clock transition at SS 45.5 to 45.1 ps, VDD drop 1.77% to
-  1.91%. The flow's floors after its last reroute are +3.0 ps setup at SS and
-  +4.5 ps hold at FF.
+  1.91%. The floors that the flow aims at after its last reroute are +3.0 ps
+  setup at SS and +4.5 ps hold at FF; the ECO's clean test uses 4.0 and
+  5.0 ps to stay above them, and no check fails a run between a floor and 0.
 
 Open in 1.2:
 
