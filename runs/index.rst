@@ -283,3 +283,6 @@ after r18), with an empty HOME and ``.ci/run``'s 15 threads on an otherwise
 idle machine, passed all seven steps in 447 s (function checks 112 s beside
 the flow, flow 391 s, flow checks 54 s, ``signoff --early`` 34 s, floorplan
 check 15 s).
+An eleventh run, on a clean clone of commit 7053811 (release documents of
+1.2), passed all seven steps in 488 s (function checks 128 s, flow 429 s,
+flow checks 59 s, ``signoff --early`` 38 s, floorplan check 16 s).
