@@ -231,3 +231,6 @@ Not done
 - The final database keeps the ``dont_touch`` marks that the tree and ECO
   stages set on the spares and their tie nets.
 - The spare clock cost is a placement estimate, not an extracted figure.
+- The model check compares the models with the block at one operating point
+  a port (the test top's BUFx4 and load), not at the tables' points on either
+  side of it.

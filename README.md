@@ -101,6 +101,8 @@ Open in 1.2:
 - The final database keeps the `dont_touch` marks that the tree and ECO
   stages set on the spares and their tie nets; a metal-only change lifts them
   on what it uses.
+- The model check compares the timing models with the block at the test
+  top's driver and load only, not at the tables' points on either side.
 - What a spare flip-flop costs the tree is a placement estimate
   (`scripts/spare_clock_cost.tcl`), not an extracted figure.
 - The detailed route is not repeatable: r17, on the same machine with the
