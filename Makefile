@@ -230,8 +230,8 @@ SPARE_ODB ?= $(BUILD)/final.odb
 .PHONY: spare-check
 spare-check: $(SPARE_ODB)
 	@mkdir -p $(REPORT)
-	@CHECK_ODB=$(SPARE_ODB) $(OPENROAD) scripts/check_spares.tcl > $(REPORT)/spares.log 2>&1; \
-	status=$$?; \
+	@status=0; \
+	CHECK_ODB=$(SPARE_ODB) $(OPENROAD) scripts/check_spares.tcl > $(REPORT)/spares.log 2>&1 || status=1; \
 	grep -E '^(SPARES|PASS|FAIL|  |spare check)' $(REPORT)/spares.log || { echo "FAIL spare check printed no result"; status=1; }; \
 	exit $$status
 

@@ -154,6 +154,32 @@ checked with this release's script against r18's views::
 The worst differences were +236.6 ps (SS) and +149.7 ps (FF) on
 ``core_rst_n`` setup and +190.0 ps at SS on ``vrd_tag[1]`` hold.
 
+The spare check seen failing
+----------------------------
+
+``make spare-check SPARE_ODB=...`` was run on three copies of r18's
+``final.odb``, each with one fault made by an OpenROAD script, in a clone of
+main after r18:
+
+.. code-block:: text
+
+   spare_g10_03_nand2x1 set PLACED and moved 0.054 um:
+     FAIL 1386 of 1387 spares FIRM, not spare_g10_03_nand2x1 PLACED
+     FAIL spare names, cells, places and status differ from the spare_signature property
+   its input A moved from the row's TIELO net to spare_g10_hi1:
+     FAIL 1 spare pins off their tie cells or driving a net, such as spare_g10_19_tiehix1/H drives spare_g10_hi1, which has other pins
+   the cell removed:
+     FAIL spare groups: 72 complete, 1 incomplete (spare_g10), 0 spares outside the naming
+     FAIL 1386 spares, spare_count property 1387
+     FAIL spare names, cells, places and status differ from the spare_signature property
+
+Each run ended with ``spare check: N failed``. The Makefile target itself then
+stopped before printing those lines, because its shell ends at the first
+failing command; a later commit on main mends the target (the own checks of
+``make signoff`` call the script in a recipe of their own and printed it in
+r17 and r18). With the mended target, the faulty copies print their FAIL lines
+and the target fails, and r18's own database passes.
+
 Spare flip-flop on the clock tree
 ---------------------------------
 

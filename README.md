@@ -67,7 +67,9 @@ database. The sign-off verdict was SIGNOFF PASS, `signoff run --release` on
 the same build gave SIGNOFF PASS on 28 checks, the record check among them, and every own check passed. The commits
 after 5dc259b on main change documents, run records and
 scripts that the flow and its checks do not run (`scripts/spare_clock_cost.tcl`,
-`scripts/integration_figures.tcl` and `scripts/layout_picture.py`).
+`scripts/integration_figures.tcl` and `scripts/layout_picture.py`), and the
+`make spare-check` target, which now prints the check's lines when it fails
+(`make signoff` runs the spare check in its own-check recipe).
 
 Changed from 1.1 (commit d2305ed, tag `v1.1`, release run r15, signed off;
 its tag is kept, and 1.1 was not rebuilt for this release):
