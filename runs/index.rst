@@ -286,3 +286,5 @@ check 15 s).
 An eleventh run, on a clean clone of commit 7053811 (release documents of
 1.2), passed all seven steps in 488 s (function checks 128 s, flow 429 s,
 flow checks 59 s, ``signoff --early`` 38 s, floorplan check 16 s).
+A twelfth run, on a clean clone of commit 2e7fe31 (the mended
+``make spare-check`` target), passed all seven steps in 516 s.
