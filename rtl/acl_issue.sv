@@ -4,6 +4,7 @@ module acl_issue
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_next,   // rst at the next edge
   input  logic init_done,
 
   // HEADER PORT
@@ -69,12 +70,14 @@ module acl_issue
   // READY
   // hdr_ready is computed at the free edge ahead of each issue edge, where no
   // header is accepted, so only a verdict taken at that edge adds a credit.
+  // It is cleared one edge ahead of rst, so that no header is accepted at an
+  // edge at which rst is active.
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_ready <= 1'b0;
       cop_taken <= 1'b0;
     end else begin
-      hdr_ready <= ~issue_phase & init_done & ((credits != 4'd0) | pop) & ~skip;
+      hdr_ready <= ~rst_next & ~issue_phase & init_done & ((credits != 4'd0) | pop) & ~skip;
       cop_taken <= cop_slot;
     end
   end

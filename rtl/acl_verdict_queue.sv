@@ -4,6 +4,7 @@ module acl_verdict_queue
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_next,  // rst at the next edge
   input  logic                scan_en,
 
   // PUSH (E11)
@@ -103,6 +104,8 @@ module acl_verdict_queue
   end
 
   // LATE SELECT
+  // vrd_valid is cleared one edge ahead of rst, so that no verdict is taken at
+  // an edge at which rst is active.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_select <= 1'b0;
@@ -111,7 +114,7 @@ module acl_verdict_queue
     end else begin
       head_select <= pop ? ~head_select : head_select;
       slot_full <= pop ? full_popped : full_kept;
-      vrd_valid <= pop ? full_popped[~head_select] : full_kept[head_select];
+      vrd_valid <= ~rst_next & (pop ? full_popped[~head_select] : full_kept[head_select]);
     end
   end
 

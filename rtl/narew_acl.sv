@@ -39,19 +39,26 @@ module narew_acl
 );
 
   // RESETS
+  // The core reset has one more stage after its synchronizer, so that the
+  // header and verdict handshake flops fall at the edge at which rst rises.
   logic rst;
+  logic rst_next;
   logic reg_rst;
 
-  acl_reset_sync u_core_reset (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .rst   (rst)
+  acl_reset_sync #(
+    .LEAD (1'b1)
+  ) u_core_reset (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .rst      (rst),
+    .rst_next (rst_next)
   );
 
   acl_reset_sync u_reg_reset (
-    .clk   (reg_clk),
-    .rst_n (reg_rst_n),
-    .rst   (reg_rst)
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .rst      (reg_rst),
+    .rst_next ()
   );
 
   // The chains are stitched by the flow, which replaces this tie.
@@ -196,6 +203,7 @@ module narew_acl
   acl_issue u_issue (
     .clk         (core_clk),
     .rst         (rst),
+    .rst_next    (rst_next),
     .init_done   (init_done),
     .hdr_valid   (hdr_valid),
     .hdr_ready   (hdr_ready),
@@ -437,6 +445,7 @@ module narew_acl
   acl_verdict_queue u_queue (
     .clk         (core_clk),
     .rst         (rst),
+    .rst_next    (rst_next),
     .scan_en     (scan_en),
     .push        (s2_res_valid),
     .push_action (s2_res_value),

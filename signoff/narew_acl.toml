@@ -64,7 +64,7 @@ reason = "request and done toggle levels of the register handshake and the inter
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+reason = "each reset passes its own two-flop synchronizer at assertion and at release, so the reset that the logic sees is synchronous to its clock; the core reset has one more flop after its synchronizer, whose input also clears the hdr_ready and vrd_valid flops"
 
 [[crossing]]
 scheme = "qualified"
