@@ -181,6 +181,33 @@ proc is_repeater {inst} {
     return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# CLOCK TRUNK
+# A clock-tree net above the leaves: a clock net with at least one load, whose every load
+# is a buffer, an inverter or a clock gate, none a register or macro. The port nets of the
+# clocks count when they drive only such cells. The tree stage gives these nets the
+# clock_trunk rule, and the clock layer share is measured over them.
+proc is_clock_trunk {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_repeater $inst] && ![is_clock_gate $inst]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+
 proc is_flop {inst} {
     return [regexp {^(DFF[HL]QN|SDF[HL])x} [[$inst getMaster] getName]]
 }

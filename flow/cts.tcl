@@ -842,21 +842,13 @@ optimize_mirroring
 check_placement -verbose
 
 # TRUNK RULE
-# Nets above the leaf buffers take double spacing on M6. They route on M6 and M7 by the
-# clock layer range, which the global router applies to those nets only.
+# Nets above the leaf buffers (is_clock_trunk) take double spacing on M6. They route on
+# M6 and M7 by the clock layer range, which the global router applies to those nets only.
 create_ndr -name clock_trunk -spacing {M6 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-            break
-        }
-    }
-    if {!$leaf} {
+    if {[is_clock_trunk $net]} {
         $net setNonDefaultRule $trunk_rule
         incr trunks
     }

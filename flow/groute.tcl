@@ -14,10 +14,10 @@ write_stage groute
 write_guides $build_dir/groute.guide
 
 # TRUNK LAYERS
-# Wire length of the trunk nets by layer, from their routing guides.
+# Wire length of the trunk nets (is_clock_trunk) by layer, from their routing guides.
 set trunk_length [dict create]
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {![is_clock_trunk $net]} continue
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]

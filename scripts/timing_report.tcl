@@ -357,31 +357,19 @@ foreach class {data clock} {
 }
 
 # CLOCK LAYER SHARE
-# Trunk nets are the clock nets above the leaf buffers: every load is a buffer or inverter
-# of the tree, none a register, macro or clock gate.
+# Trunk nets are the clock-tree nets above the leaves, by the definition that the tree
+# stage uses (is_clock_trunk in flow/common.tcl): every load is a buffer, an inverter or
+# a clock gate, none a register or macro.
 if {$layer_share} {
     set units [expr {double([$block getDbUnitsPerMicron])}]
     set trunk_nets {}
     set unrouted 0
     array set layer_length {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {![is_clock_trunk $net]} {
             continue
         }
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-        if {![llength $loads]} {
-            continue
-        }
-        set trunk 1
-        foreach inst $loads {
-            if {![is_repeater $inst]} {
-                set trunk 0
-                break
-            }
-        }
-        if {!$trunk} {
-            continue
-        }
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             incr unrouted
@@ -422,7 +410,7 @@ if {$layer_share} {
 
     # Trunk nets by name, with their wire by layer
     set layer_report [open $out/clock_layers.rpt w]
-    puts $layer_report "# Trunk nets of $database: clock nets whose every load is a buffer or inverter"
+    puts $layer_report "# Trunk nets of $database: clock nets whose every load is a buffer, an inverter or a clock gate"
     puts $layer_report [format "%-40s %6s %10s %8s  %s" Net Loads "Wire (um)" "M6+M7" "Layers (um)"]
     foreach entry [lsort -index 0 $trunk_nets] {
         lassign $entry name load_count net_length
