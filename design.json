@@ -65,6 +65,7 @@
       "+test=backpressure",
       "+test=regtraffic",
       "+test=core_reset",
+      "+test=reset_window",
       "+test=reg_reset",
       "+test=errors",
       "+test=bypass",

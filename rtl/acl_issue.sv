@@ -82,4 +82,10 @@ module acl_issue
     end
   end
 
+  // RESET CHECK
+  // A header accepted while rst is active is lost without a verdict.
+  always_ff @(posedge clk)
+    assert (!(rst === 1'b1 && accept === 1'b1))
+      else $error("header accepted while the core reset is active");
+
 endmodule

@@ -33,6 +33,8 @@ package acl_tb_env_pkg;
     bit reset_flushed = 1;
     longint reset_assert_edge = 0;
     longint release_edge = 0;
+    logic [RESET_LAST_EDGE:1] window_accepts = '0;  // edges after the last fall of core_rst_n that took a header
+    int ready_edge_seen = 0;
     bit initializing = 1;
     longint last_accept_edge = 0;
     longint last_full_edge = -100;
@@ -119,30 +121,44 @@ package acl_tb_env_pkg;
       bit rdy;
       bit drive_valid;
       bit issue;
+      longint after_fall;
       e = vif.edge_count + 1;
+      after_fall = 0;
       accepted_now = 0;
 
       // Reset tracking
+      // reset_assert_edge and release_edge are the first rising edges after the change. A header accepted
+      // up to RESET_LAST_EDGE is lost with the pipeline, and the flush at the next edge drops it. A change
+      // in this time step may not be recorded by the interface yet, and its first edge is then e.
+      if (checks_on && vif.rst_at_edge) begin
+        fail("bench: core_rst_n changed in the time step of a core_clk rising edge");
+        vif.rst_at_edge = 1'b0;
+      end
       if (!vif.core_rst_n) begin
         if (!in_core_reset) begin
           in_core_reset = 1;
           reset_flushed = 0;
-          reset_assert_edge = e;
+          reset_assert_edge = (vif.rst_fall_edge > release_edge) ? vif.rst_fall_edge : e;
+          window_accepts = '0;
+          // A fall after the falling edge that drove edge 1 is seen one edge late, when edge 1 may have taken a header
+          if (last_accept_edge == reset_assert_edge)
+            window_accepts[1] = 1'b1;
         end
-        if (!reset_flushed && e >= reset_assert_edge + 4) begin
+        after_fall = e - reset_assert_edge + 1;
+        if (!reset_flushed && after_fall > RESET_LAST_EDGE) begin
           sb.core_reset_flush();
           reset_flushed = 1;
           initializing = 1;
         end
-        if (checks_on && e >= reset_assert_edge + 4) begin
+        if (checks_on && after_fall > RESET_LAST_EDGE) begin
           if (vif.hdr_ready)
-            fail("hdr_ready high while core_rst_n is asserted");
+            fail($sformatf("hdr_ready high at edge %0d after core_rst_n fell", after_fall));
           if (vif.vrd_valid)
-            fail("vrd_valid high while core_rst_n is asserted");
+            fail($sformatf("vrd_valid high at edge %0d after core_rst_n fell", after_fall));
         end
       end else if (in_core_reset) begin
         in_core_reset = 0;
-        release_edge = e;
+        release_edge = (vif.rst_rise_edge > reset_assert_edge) ? vif.rst_rise_edge : e;
         initializing = 1;
         if (!reset_flushed) begin
           sb.core_reset_flush();
@@ -169,8 +185,9 @@ package acl_tb_env_pkg;
       // Header side
       ready = vif.hdr_ready;
       if (checks_on && initializing && !in_core_reset && ready) begin
-        if (e < release_edge + INIT_CYCLES)
-          fail($sformatf("hdr_ready rose %0d cycles after core_rst_n was released, before initialization", e - release_edge));
+        ready_edge_seen = e - release_edge + 1;
+        if (ready_edge_seen != READY_EDGE)
+          fail($sformatf("hdr_ready first high at edge %0d after core_rst_n rose, expected %0d", ready_edge_seen, READY_EDGE));
         initializing = 0;
       end
       if (checks_on && !initializing && !in_core_reset && ready) begin
@@ -207,9 +224,15 @@ package acl_tb_env_pkg;
         vif.hdr_valid = 1'b0;
       end
 
-      if (vif.hdr_valid && ready && checks_on && !(in_core_reset && e >= reset_assert_edge + 4)) begin
+      if (vif.hdr_valid && ready && checks_on && in_core_reset && after_fall > RESET_LAST_EDGE) begin
+        fail($sformatf("header accepted at edge %0d after core_rst_n fell, after the last edge %0d that may take one",
+                       after_fall, RESET_LAST_EDGE));
+        have_item = 0;
+      end else if (vif.hdr_valid && ready && checks_on) begin
         if (!drive_valid)
           fail("bench: garbage accepted");
+        if (in_core_reset)
+          window_accepts[after_fall] = 1'b1;
         sb.accept_header(e, cur_item.hdr);
         accepted_now = 1;
         have_item = 0;
@@ -1516,6 +1539,60 @@ package acl_tb_env_pkg;
       note($sformatf("core reset: %0d read phases", variants));
     endtask
 
+    // RUN: reset_window
+    // core_rst_n falls at points across the core_clk cycle, with edge 1 on an issue cycle and on a free cycle,
+    // while hdr_valid and vrd_ready are held high
+    function string edge_list(input logic [RESET_LAST_EDGE:1] edges);
+      string text;
+      text = "";
+      for (int n = 1; n <= RESET_LAST_EDGE; n++)
+        if (edges[n])
+          text = {text, $sformatf(" %0d", n)};
+      return (text == "") ? " none" : text;
+    endfunction
+
+    task run_reset_window();
+      // Fall offsets are in cycles after a rising edge. At 0.5 the fall lands on the falling edge at which
+      // the bench acts, so the bench may see it before the interface has recorded it.
+      real fall_offsets [6] = '{0.1, 0.35, 0.5, 0.65, 0.8, 0.95};
+      real rise_offsets [4] = '{0.2, 0.45, 0.7, 0.95};  // cycles after a falling edge
+      logic [RESET_LAST_EDGE:1] expected;
+      bit issue_first;
+      watchdog_ns = 20000.0;
+      power_up();
+      wait_init();
+      src_mode = SRC_RANDOM;
+      idle_percent = 0;
+      vrd_mode = VRD_HIGH;
+      core_cycles(40);
+
+      for (int k = 0; k < 12; k++) begin
+        issue_first = (k % 2 == 0);
+        expected = issue_first ? 3'b101 : 3'b010;
+
+        // Fall between edge 0 and edge 1, with edge 1 on the wanted kind of cycle
+        @(negedge vif.core_clk);
+        if ((int'((vif.edge_count + 2) % 2) == sb.phase) != issue_first)
+          @(negedge vif.core_clk);
+        #((0.5 + fall_offsets[k / 2]) * core_period);
+        vif.core_rst_n = 1'b0;
+        core_cycles(5 + k % 3);
+        #(rise_offsets[k % 4] * core_period);
+        vif.core_rst_n = 1'b1;
+        wait_init();
+
+        note({$sformatf("core_rst_n fell %0.2f cycles after edge 0, edge 1 on %0s cycle: ", fall_offsets[k / 2],
+                        issue_first ? "an issue" : "a free"),
+              $sformatf("headers accepted at edges%s, hdr_ready first high at edge %0d after the rise",
+                        edge_list(window_accepts), ready_edge_seen)});
+        if (window_accepts != expected)
+          fail($sformatf("core_rst_n %0.2f cycles after edge 0: headers accepted at edges%s after the fall, expected%s",
+                         fall_offsets[k / 2], edge_list(window_accepts), edge_list(expected)));
+        core_cycles(24);
+      end
+      drain();
+    endtask
+
     // RUN: reg_reset
     // reg_rst_n alone in mid-traffic, during a counter read (DR-5), a write in the first cycle after it;
     // traffic, tables, configuration and status unaffected
@@ -2585,6 +2662,7 @@ package acl_tb_env_pkg;
         "backpressure": run_backpressure();
         "regtraffic": run_regtraffic();
         "core_reset": run_core_reset();
+        "reset_window": run_reset_window();
         "reg_reset": run_reg_reset();
         "errors": run_errors();
         "bypass": run_bypass();

@@ -36,8 +36,30 @@ interface acl_tb_if;
   longint edge_count = 0;
   logic req_at_edge = 1'b0;
 
-  always @(posedge core_clk)
+  // First rising edge after the last fall and the last rise of core_rst_n
+  longint rst_fall_edge = 0;
+  longint rst_rise_edge = 0;
+  realtime clk_rise_time = -1.0;
+  realtime rst_change_time = -2.0;
+  bit rst_at_edge = 1'b0;   // core_rst_n changed in the time step of a rising edge
+
+  always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
+    clk_rise_time = $realtime;
+    if (rst_change_time == clk_rise_time)
+      rst_at_edge = 1'b1;
+  end
+
+  // A change in the time step of a rising edge may or may not be sampled there, so the bench flags it.
+  always @(core_rst_n) begin
+    if (core_rst_n)
+      rst_rise_edge = edge_count + 1;
+    else
+      rst_fall_edge = edge_count + 1;
+    rst_change_time = $realtime;
+    if (rst_change_time == clk_rise_time)
+      rst_at_edge = 1'b1;
+  end
 
   always @(posedge reg_clk)
     req_at_edge <= reg_req;

@@ -10,6 +10,8 @@ package acl_tb_pkg;
   localparam int LATENCY_LIMIT = 14;
   localparam int QUEUE_DEPTH = 8;
   localparam int INIT_CYCLES = 256;
+  localparam int RESET_LAST_EDGE = 3;          // last edge after the fall of core_rst_n that takes a header or verdict
+  localparam int READY_EDGE = 263;             // first edge after the rise of core_rst_n with hdr_ready high
   localparam logic [31:0] ID_VALUE = {16'h4143, 8'd1, 8'(PROFILES)};
 
   localparam int COMMIT_DELAY = 20;         // cycles before a hit is final in the counter model
