@@ -11,7 +11,10 @@ specification.
 Ports
 -----
 
-Every output comes straight from a flip-flop.
+Every output except ``vrd_action``, ``vrd_label`` and ``vrd_tag`` comes
+straight from a flip-flop. Those three pass a two-way multiplexer after the
+verdict queue's flip-flops, so they can change more than once after an edge,
+and their clock-to-output includes the multiplexer.
 
 ========================  ===  =====  ========  ==============================================
 Port                      Dir  Width  Clock     Description
@@ -28,7 +31,8 @@ Port                      Dir  Width  Clock     Description
 ``vrd_action``            out  24     core_clk  stage-2 action, or the class default
 ``vrd_label``             out  12     core_clk  stage-1 label, or the port default
 ``vrd_tag``               out  8      core_clk  tag of the header
-``reg_clk``               in   1                100 MHz, asynchronous to core_clk
+``reg_clk``               in   1                at most 100 MHz, no phase or frequency
+                                                relation to core_clk
 ``reg_rst_n``             in   1      async     register-port reset, active low
 ``reg_req``               in   1      reg_clk   four-phase request
 ``reg_we``                in   1      reg_clk   1 for a write
@@ -64,7 +68,9 @@ verdict is taken.
 
 Latency is counted from the edge at which the header is accepted to the edge
 at which its verdict is taken. With the queue empty and ``vrd_ready`` high it is
-exactly 12 cycles. The specification's limit is 14.
+exactly 12 cycles. The specification's limit is 14. While more verdicts are
+queued, ``vrd_valid`` stays high and the next verdict is presented at the edge
+at which one is taken.
 
 Metadata layout
 ~~~~~~~~~~~~~~~
@@ -114,7 +120,7 @@ A rule word from way ``w`` hits when all of these hold:
 - ``((K ^ rule.key) & PMASK[p]) == 0`` for the stage's key ``K`` and profile
   masks ``PMASK``.
 
-Among the hits of the four ways the highest priority wins, and equal
+Among the hits of the four ways the largest priority value wins, and equal
 priorities go to the lower way. Stage 1 returns the winner's label, or on a
 miss ``DEFLABEL[egress port]``, where the egress port is ``hdr_meta[131:128]``.
 
@@ -180,12 +186,16 @@ The register port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high.
 The host then drops ``reg_req``, and may raise it again for the next access
-once ``reg_ack`` has fallen. A register access takes about eight reg_clk
-cycles. A write to ``CMD`` is acknowledged only when its command has completed,
-so a read that follows it sees the result.
+once ``reg_ack`` has fallen. A write to ``CMD`` is acknowledged only when its
+command has completed, so a read that follows it sees the result. Outside
+resets and initialization, ``reg_ack`` rises at most 12 reg_clk cycles after
+``reg_req`` rises, with reg_clk at up to 100 MHz. The longest access is a
+counter command under full header traffic, which waits 16 issue cycles for its
+slot.
 
 Addresses that are not listed read 0 and ignore writes, and are acknowledged
-normally. Fields not listed in a register read 0.
+normally. Fields not listed in a register read 0 and ignore writes. ``CMD``
+reads 0, and a read of it starts nothing.
 
 Register map
 ~~~~~~~~~~~~
@@ -222,8 +232,12 @@ Reset values: ``HMASK1``, ``HMASK2``, ``PMASK1`` and ``PMASK2`` all ones in thei
 key width; everything else 0. Mask words above the key width read 0. A log
 register is loaded only while its ``IRQ_STAT`` bit is clear, so it keeps the
 first error after the bit was cleared; with errors in several ways on one
-lookup, the lowest way is logged. ``reg_irq`` is high while
-``IRQ_STAT & IRQ_EN`` is nonzero, a few cycles after either changes.
+lookup, the lowest way is logged. ``CNT_LOG`` is loaded only while ``IRQ_STAT``
+bits 2 and 3 are both clear. ``reg_irq`` is high while ``IRQ_STAT & IRQ_EN`` is
+nonzero. It takes its new value at most 2 reg_clk cycles after the edge at
+which ``reg_ack`` rises for a write to ``IRQ_STAT`` or ``IRQ_EN``, and at most 5
+reg_clk cycles after the core_clk edge at which an error sets its ``IRQ_STAT``
+bit.
 
 Commands
 ~~~~~~~~
@@ -237,7 +251,8 @@ Op    Name                    Effect
 0     rule write              writes ``DATA`` bits 126:0 with a parity bit computed by the
                               block
 1     rule raw write          writes ``DATA`` bits 127:0 as given
-2     rule read               copies the stored 128-bit word to ``RDATA``
+2     rule read               copies the stored 128-bit word to ``RDATA``, without a
+                              parity check; nothing is logged
 3     counter read            copies the counts to ``CNT_PKT`` and ``CNT_BYTE``
 4     counter read and clear  copies the counts and sets them to zero, atomically
 5     counter raw write       writes ``DATA`` bits 63:0 as given
@@ -293,12 +308,19 @@ must be held for at least 4 cycles of its clock with that clock running.
 
 - The pipeline and the verdict queue are emptied. Verdicts of headers in
   flight are lost, and ``vrd_valid`` falls.
-- Configuration registers, ``IRQ_STAT``, ``IRQ_EN`` and the logs return to
-  their reset values, including writes acknowledged before the reset.
+- ``hdr_ready`` and ``vrd_valid`` are low from the fourth core_clk edge after
+  ``core_rst_n`` falls. A header can still be accepted at the first three
+  edges (at most two of them, since issue cycles alternate), and it is lost
+  like the headers in flight.
+- Configuration registers, ``IRQ_STAT``, ``IRQ_EN``, the logs, and ``DATA``,
+  ``RDATA``, ``CNT_PKT`` and ``CNT_BYTE`` (to 0) return to their reset values,
+  including writes acknowledged before the reset.
 - After the reset ends, the init sequencer writes every rule word with an
   invalid, parity-correct zero word and every counter with zero counts and
   correct check bits, which takes 256 cycles. ``hdr_ready`` stays low until it
-  is done and ``STATUS`` bit 0 is then 1.
+  is done and ``STATUS`` bit 0 is then 1. ``STATUS`` bit 0 is 1 from the
+  261st core_clk edge after ``core_rst_n`` rises, and ``hdr_ready`` can first
+  be high at the 263rd.
 - A register access is not started while the core is in reset or
   initializing. It waits, and is performed and acknowledged after
   initialization. An access that the core had already acknowledged internally
@@ -321,4 +343,5 @@ In func, ``scan_en`` is held at 0. In shift, both clocks run at 100 MHz with
 ``scan_en`` at 1: chains 0 to 6 hold the core_clk flip-flops and chain 7 the
 reg_clk flip-flops, synchronizer stages excluded. ASAP7 scan flip-flops give
 only an inverted output, so a chain inverts its data an odd or even number of
-times, as its length gives.
+times, as its length gives. After shift, both resets are applied before func
+operation.

@@ -362,10 +362,14 @@ Resets
 ------
 
 Each reset is asynchronous at its port and passes a two-flop reset
-synchronizer in its domain, which gives a synchronous active-high reset.
-Every flip-flop resets synchronously, because the kit's scan flip-flops have
-no asynchronous reset. The exceptions are the synchronizer stages and the
-payload flip-flops of the reg_clk side, which have no reset. The synchronized
+synchronizer in its domain, which gives a synchronous active-high reset. The
+core reset has one more flip-flop after its synchronizer. The synchronizer's
+output, which the reset takes one edge later, also clears ``hdr_ready`` and
+``vrd_valid``, so neither is high at an edge at which the core reset is
+active. Every flip-flop resets synchronously, because the kit's scan
+flip-flops have no asynchronous reset. The exceptions are the synchronizer
+stages, the core reset's flip-flop after them and the payload flip-flops of
+the reg_clk side, which have no reset. The synchronized
 reset is ORed into every clock-gate enable, so gated groups see the reset edge
 (DR-7). Each reset is held for at least 4 cycles of its clock with the clock
 running. At power-up both resets are asserted together, with both clocks
@@ -513,56 +517,65 @@ north edge, and the 42 um counter banks a short row along the south edge
 (DR-12). The macros have all their pins on one side on M4, the west side in
 R0 and the east side when mirrored. Within a stage, way 0 (mirrored) and way 1
 (R0) face one 15 um channel between them, and ways 2 and 3 face a second. The
-backs of neighbouring pairs are 2 um apart.
+backs of neighbouring macros abut, with no gap, and so do stage-1 way 3 and
+stage-2 way 0. Bank ``w`` sits under stage-2 way ``w``, whose hits it counts,
+so the banks form the same two facing pairs. Positions are die coordinates of
+the corners, and the core spans x 2.16 to 250.56 and y 2.16 to 166.32.
 
 ==============  ==================  =====================================
 Region          x (um)              Contents
 ==============  ==================  =====================================
-north row       0 to 200            ``u_s1_way[0..3]``, then
-                                    ``u_s2_way[0..3]``, y 86 to 170
-north-east      200 to 254          register block, y 86 to 170
-south row       155 to 254          ``u_cnt_bank[0..3]`` as two facing
-                                    pairs, y 0 to 42
+north row       2.16 to 195.92      ``u_s1_way[0..3]`` (x 2.16 to 99.04),
+                                    then ``u_s2_way[0..3]`` (x 99.04 to
+                                    195.92), y 82.32 to 166.32
+north-east      195.92 to 250.56    register block, y 82.32 to 166.32
+south row       99.04 to 195.92     ``u_cnt_bank[0..3]`` as two facing
+                                    pairs, y 2.16 to 44.16
 channels        15 um each          capture registers and compare logic of
                                     each pair, counter pipeline beside
                                     the banks
-core band       0 to 254            hash, resolve, crossbar, issue,
+core band       2.16 to 250.56      hash, resolve, crossbar, issue,
                                     verdict queue, below the north row
 ==============  ==================  =====================================
 
-The north row is 8 x 16.72 + 4 x 15 + 3 x 2 = 199.8 um wide, which leaves
-54 um at the north-east corner for the register block. With 10 um between the
-backs it would be 224 um and leave 30 um. The counter row is
-4 x 16.72 + 2 x 15 + 2 = 98.9 um wide and sits flush with the east edge, in
-the east half of the south edge, so that the south centre and the stretch
-next to the header pins stay free for pins. The band below the north row is
-44 um high above the counter row and 86 um elsewhere. Cells of
-7,500 um2 take 26% of the 29,135 um2 that the macros leave. Halo and channel
-widths are fixed in the floorplan script before the outline is frozen, and the
-first placement checks the fill of the channels.
+The north row is 8 x 16.72 + 4 x 15 = 193.8 um wide, which leaves 54.6 um at
+the north-east corner for the register block. The counter row is
+4 x 16.72 + 2 x 15 = 96.9 um wide and takes exactly the stage-2 ways' x range,
+which leaves the south edge west of x 99.04 free for the header and verdict
+pins, and 54.6 um east of the banks. The band below the north row is 38.2 um
+high above the counter row and 80.2 um elsewhere. The macros leave 26,732 um2
+of the 40,777 um2 core for cells. Halo and channel widths are fixed in
+the floorplan script before the outline is frozen, and the first placement
+checks the fill of the channels.
 
 Pins
 ~~~~
 
-The table is the plan. The placed positions of a run are in *Narew-ACL
-integration notes*, section Outline and pins.
+The table gives the pin plan as the floorplan script places it. The placed
+positions of a run are in *Narew-ACL integration notes*, section Outline and
+pins.
 
 ======  ===============================================  ====  =====  ====================
 Edge    Ports                                            Pins  Layer  Place (x or y, um)
 ======  ===============================================  ====  =====  ====================
-south   ``hdr_*``                                        280   M5     x 2 to 98, under the
-                                                                      stage-1 ways
-south   ``core_clk``, ``core_rst_n``                     2     M5     x 127, the centre
-south   ``vrd_*``                                        46    M5     x 100 to 153, between
-                                                                      the header pins and
-                                                                      the counter row
-north   ``reg_*`` (with ``reg_clk``, ``reg_rst_n``,      86    M5     x 200 to 254, over the
-        ``reg_irq``)                                                  register block
-west    ``scan_en``, ``scan_in``, ``scan_out``           17    M4     spread along the edge
+south   ``hdr_*``                                        280   M5     x 4.1 to 83.6, under
+                                                                      the stage-1 ways
+south   ``vrd_*``                                        46    M5     x 83.9 to 97.0, after
+                                                                      the header pins,
+                                                                      west of the counter
+                                                                      row
+south   ``core_clk``, ``core_rst_n``                     2     M5     x 125.9 and 126.9, the
+                                                                      centre, between banks
+                                                                      0 and 1
+north   ``reg_*`` (with ``reg_clk``, ``reg_rst_n``,      86    M5     x 197.9 to 248.6, over
+        ``reg_irq``)                                                  the register block
+west    ``scan_en``, ``scan_in``, ``scan_out``           17    M4     y 4.1 to 78.3, below
+                                                                      the north row
 ======  ===============================================  ====  =====  ====================
 
-In the plan, the 280 header pins over 96 um give one pin per 0.34 um, every
-seventh M5 track.
+The header and verdict pins share the stretch from 2 um inside the core's
+west edge to 2 um short of the stage-2 ways at one even step, which gives one
+pin per 0.285 um, about every sixth M5 track.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -858,6 +871,11 @@ core_reset     ``core_rst_n`` at each phase of a register read  reset outcomes, 
                and in mid-traffic with changed configuration,   keep their data, access and
                a header and an access in the first cycle after  header wait for initialization
                the reset ends
+reset_window   ``core_rst_n`` falls at six points of the cycle,  headers taken at edges 1 to 3
+               with edge 1 on an issue and on a free cycle,     only, ``hdr_ready`` and
+               ``hdr_valid`` and ``vrd_ready`` held high        ``vrd_valid`` low from edge 4,
+                                                                ``hdr_ready`` first high at
+                                                                edge 263 after the rise
 reg_reset      ``reg_rst_n`` during a table command and a       started access completes as
                counter read, then an access in the first cycle  requested, next access gets its
                after the reset ends                             own result
@@ -882,6 +900,10 @@ The throughput figure is taken over a window of sustained valid headers with
 no counter command pending, because a forced skip is allowed to take one
 issue cycle (see Counter operations). The latency figure is taken in both
 phases.
+
+Every run also checks the reset window and the release edge of the interface
+note (section Resets) at each core reset, and an assertion in the issue stage
+fails any run in which a header is accepted while the core reset is active.
 
 Besides the testbench:
 
