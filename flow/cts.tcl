@@ -838,6 +838,79 @@ puts "HOLD BUFFERS $hold_buffers"
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# TRUNK CELLS OFF THE M6 STRAPS
+# A trunk pin under a VDD and VSS pair of M6 straps cannot go straight up to M6, and a
+# trunk that leaves it along the pair finds no track for its double spacing, so the
+# detailed router takes it down to M3 and M4. Cells with a pin on a trunk net leave the
+# pairs' rows, two M6 pitches clear, while every other cell is held in place.
+set m6_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
+set strap_rows {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] < [$box getDY]} continue
+            lappend strap_rows [list [expr {[$box yMin] - 2 * $m6_pitch}] [expr {[$box yMax] + 2 * $m6_pitch}]]
+        }
+    }
+}
+if {![llength $strap_rows]} {
+    error "no M6 power strap found"
+}
+set strap_bands {}
+foreach row [lsort -integer -index 0 $strap_rows] {
+    lassign $row low high
+    if {[llength $strap_bands] && $low <= [lindex $strap_bands end 1]} {
+        lset strap_bands end 1 [expr {max([lindex $strap_bands end 1], $high)}]
+    } else {
+        lappend strap_bands [list $low $high]
+    }
+}
+
+proc under_strap {inst} {
+    global strap_bands
+    set box [$inst getBBox]
+    foreach band $strap_bands {
+        if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set trunk_cells [dict create]
+foreach net [$block getNets] {
+    if {[is_clock_trunk $net]} {
+        foreach iterm [$net getITerms] {
+            dict set trunk_cells [$iterm getInst] 1
+        }
+    }
+}
+set under [llength [lmap inst [dict keys $trunk_cells] {expr {[under_strap $inst] ? $inst : [continue]}}]]
+
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $trunk_cells $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+set die [$block getDieArea]
+set blockages [lmap band $strap_bands {odb::dbBlockage_create $block [$die xMin] [lindex $band 0] [$die xMax] [lindex $band 1]}]
+detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set left [llength [lmap inst [dict keys $trunk_cells] {expr {[under_strap $inst] ? $inst : [continue]}}]]
+puts "TRUNK CELLS [dict size $trunk_cells], $under under the M6 strap pairs moved clear, $left left"
+if {$left} {
+    error "$left trunk cells still under the M6 strap pairs"
+}
+
 optimize_mirroring
 check_placement -verbose
 
