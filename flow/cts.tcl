@@ -30,7 +30,7 @@ set late_gate_limit 315                        ;# ps, latest register behind a g
 set gate_move_distance 50                      ;# microns
 set balance_window 55                          ;# ps, spread aimed at over registers and macros
 set balance_step 30                            ;# ps, assumed delay of one added buffer
-set balance_rounds 10
+set balance_rounds 16
 
 # The platform's clock wire is far more resistive than M5, where most of the tree runs.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -517,42 +517,49 @@ if {!$repair_step} {
     # The trunk reaches some gates through a region buffer 40 um or more away, and their deep
     # local trees then set the latest arrival, which every other branch is delayed to. A gate
     # whose registers arrive after late_gate_limit moves to the trunk net nearby whose driver
-    # switches earliest, if that gains leaf_move_gain or more at its clock pin.
-    array unset net_drivers
-    set trunk_drivers {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_(gate_region|gate_tap|gate_feed|register_feed)} [$inst getName]]} {
-            lappend trunk_drivers [list $inst {*}[centre $inst] [pin_arrival [$inst findITerm Y]]]
-        }
-    }
-    set moved 0
-    set late_gates 0
-    foreach gate $gates {
-        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-        if {![llength $sinks]} continue
-        set latest [tcl::mathfunc::max {*}[lmap sink $sinks {pin_arrival $sink}]]
-        if {$latest <= $late_gate_limit} continue
-        incr late_gates
-        lassign [centre $gate] x y
-        set clock_pin [$gate findITerm CLK]
-        set current [[$clock_pin getNet] getName]
-        set best [expr {[pin_arrival $clock_pin] - $leaf_move_gain}]
-        set target ""
-        foreach entry $trunk_drivers {
-            lassign $entry driver driver_x driver_y arrival
-            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-            if {$distance <= $gate_move_distance && $arrival + 0.4 * $distance < $best} {
-                set best [expr {$arrival + 0.4 * $distance}]
-                set target [[$driver findITerm Y] getNet]
+    # switches earliest, if that gains leaf_move_gain or more at its clock pin. The search
+    # runs again once the macros hang on the tree, because their load and the relays that
+    # follow it delay some region buffers further.
+    proc move_late_gates {} {
+        global block gates dbu late_gate_limit leaf_move_gain gate_move_distance net_drivers
+        array unset net_drivers
+        refresh_timing
+        set trunk_drivers {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^clkbuf_(gate_region|gate_tap|gate_feed|register_feed)} [$inst getName]]} {
+                lappend trunk_drivers [list $inst {*}[centre $inst] [pin_arrival [$inst findITerm Y]]]
             }
         }
-        if {$target ne "" && [$target getName] ne $current} {
-            $clock_pin disconnect
-            $clock_pin connect $target
-            incr moved
+        set moved 0
+        set late_gates 0
+        foreach gate $gates {
+            set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+            if {![llength $sinks]} continue
+            set latest [tcl::mathfunc::max {*}[lmap sink $sinks {pin_arrival $sink}]]
+            if {$latest <= $late_gate_limit} continue
+            incr late_gates
+            lassign [centre $gate] x y
+            set clock_pin [$gate findITerm CLK]
+            set current [[$clock_pin getNet] getName]
+            set best [expr {[pin_arrival $clock_pin] - $leaf_move_gain}]
+            set target ""
+            foreach entry $trunk_drivers {
+                lassign $entry driver driver_x driver_y arrival
+                set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+                if {$distance <= $gate_move_distance && $arrival + 0.4 * $distance < $best} {
+                    set best [expr {$arrival + 0.4 * $distance}]
+                    set target [[$driver findITerm Y] getNet]
+                }
+            }
+            if {$target ne "" && [$target getName] ne $current} {
+                $clock_pin disconnect
+                $clock_pin connect $target
+                incr moved
+            }
         }
+        puts "LATE GATES $late_gates found, $moved moved to an earlier trunk net"
     }
-    puts "LATE GATES $late_gates found, $moved moved to an earlier trunk net"
+    move_late_gates
     strengthen_clock_drivers
 
     # LATE LEAVES
@@ -753,6 +760,8 @@ if {!$repair_step} {
 
     # The target is the latest register once the macros hang on the tree, whose extra
     # load delays some trunk nets.
+    strengthen_clock_drivers
+    move_late_gates
     strengthen_clock_drivers
     set arrivals [lsort -real [lmap sink [tree_sinks $port_net] {expr {[is_flop [$sink getInst]] ? [pin_arrival $sink] : [continue]}}]]
     set balance_target [lindex $arrivals end]
