@@ -429,9 +429,12 @@ because insertion delay with RVT clock buffers is expected to exceed the
 limit. Skew is at most 80 ps and insertion delay at most 350 ps at SS, over
 every flip-flop and macro clock pin of the domain. Clock nets have a maximum
 transition of 50 ps at SS. Trunk nets above the leaf buffers route on M6 and
-M7, with at least 90% of their wire length there. The layer rules for the
-trunks are given under Floorplan. reg_clk has a small tree under the same
-rules.
+M7, with at least 90% of their wire length there. A trunk net is a clock net
+whose every load is a buffer, an inverter or a clock gate, so the nets that
+feed the clock gates and the clock port nets count. The layer rules for the
+trunks are given under Floorplan. Cells with a pin on a trunk net are placed
+clear of the rows of the M6 power strap pairs, where a trunk with its double
+spacing finds no M6 track. reg_clk has a small tree under the same rules.
 
 The port budgets count from the mean clock arrival at the registers. The
 insertion delay therefore costs the ports nothing, but the spread of the

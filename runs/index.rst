@@ -237,6 +237,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,740
+   * - :doc:`r19_reset_flop_trunk_share` (r19)
+     - 868d16b
+     - 4
+     - detailed route; stopped in the ECO stage, clock layer share 89.6% over
+       every trunk net and tree spread 135.8 ps
+     - 52,124
+     - +8.2
+     - 0
+     - -7.0
+     - 0
+     - 0
+     - 7,666
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.
