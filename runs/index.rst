@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
 the tree it uses propagated clocks and global-route parasitics, and the
-figures of r10, r12 to r15, r17 and r18 come from the sign-off run on extracted
+figures of r10, r12 to r15, r17, r18 and r20 come from the sign-off run on extracted
 parasitics. DRC for those runs is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
@@ -249,6 +249,18 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,666
+   * - :doc:`r20_release_1_3` (r20)
+     - 0009055
+     - 4
+     - GDS, views and sign-off in one uninterrupted run, every own check
+       passing (release 1.3)
+     - 52,738
+     - +10.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,726
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

@@ -1,18 +1,18 @@
 name,figure,value
 narew_acl,bench_latency_cycles,12
 narew_acl,bench_mpps,500
-narew_acl,bench_power_from_ns,28809
-narew_acl,bench_power_to_ns,45770
-narew_acl,cell_area_um2,7740.11
+narew_acl,bench_power_from_ns,28758
+narew_acl,bench_power_to_ns,45719
+narew_acl,cell_area_um2,7726.15
 narew_acl,core_area_um2,40777.3
 narew_acl,die_area_um2,42578.3
 narew_acl,excepted_endpoints,336
 narew_acl,exceptions,14
-narew_acl,hold_slack_ns,0.006623
+narew_acl,hold_slack_ns,0.004728
 narew_acl,max_delays_ns,1
 narew_acl,period_ns,1
-narew_acl,power_mw,101.153
-narew_acl,setup_slack_ns,0.004675
-narew_acl,synth_cells,39505
-narew_acl,timed_endpoints,32920
-narew_acl,wire_length_um,541481
+narew_acl,power_mw,101.63
+narew_acl,setup_slack_ns,0.009966
+narew_acl,synth_cells,39517
+narew_acl,timed_endpoints,32924
+narew_acl,wire_length_um,538497

@@ -12,7 +12,7 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Final database of run r18 (commit 5dc259b, release 1.2): the eight rule
+*Final database of run r20 (commit 0009055, release 1.3): the eight rule
 SRAMs along the north edge in facing pairs, the four counter banks in the
 south row, cells coloured by unit (blue stage 1, green stage 2, orange
 crossbar and metadata ring, red counters, purple register port, cyan issue and
@@ -21,38 +21,39 @@ logic in grey. Made by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
 does.*
 
-**Status: signed off, release 1.2.** Run r18 (run record r18) was one
-uninterrupted `make signoff` from a clean clone of commit 5dc259b. Its
+**Status: signed off, release 1.3.** Run r20 (run record r20) was one
+uninterrupted `make signoff` from a clean clone of commit 0009055. Its
 sign-off gave SIGNOFF PASS on all 27 checks that apply, `signoff run --only
 lock` from this checkout passes, and every project script passed on the same
 database, the spare check and the timing-model check among them, so
 `signoff/pending` has no open row. RTL freeze is declared at commit bb82df4,
 and the outline is frozen at commit 24d0fac. A later RTL change needs a reason
-from a report, a review or a failing test. Figures that rest on the
+from a report, a review or a failing test; the core-reset change of 1.3 came
+from a fault in the header handshake at reset. Figures that rest on the
 typical-only SRAM views or the assumed macro power are marked as estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r18 |
-| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r18 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow aims at +3.0 ps | +4.7 ps, between registers | sign-off, r18 |
-| Hold, aged at SS and fresh at FF | slack at least 0; the flow aims at +4.5 ps at FF | +20.4 ps at SS; +6.6 ps at FF, into an SRAM address (estimate) | sign-off, r18 |
-| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 86.0 ps at SS; clock: none over, worst 45.1 ps at SS | sign-off, and `scripts/timing_report.sh`, r18 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 259.9 to 325.1 ps: spread 65.2 ps, extracted | `scripts/clock_tree_check.sh`, r18 |
-| Clock-tree wire on M6 and M7 | at least 90% | 90.9% of 8,973.4 um, 532 trunk nets | `scripts/timing_report.sh`, r18 |
-| SLVT share of cells | at most 28% | 4.79% (2,535 of 52,886, spares included; 4.92% without them) | `scripts/check_slvt.tcl`, r18 |
-| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r18 |
-| Placed instances | about 50,000 | 52,886, of them 1,387 spares; taps, fill and macros excluded | sign-off, r18 |
-| Spare cells | at least 1.5% of cell area; every logic cell within 25 um of a free spare flip-flop | 2.37% (183.1 um2 in 73 groups); 20.8 um | `make spare-check`, r18 |
-| Timing models against the block | within 5 ps on every port bit | worst 2.0 ps at SS, 0.9 ps at FF, 850 checks a corner | model check of `make views`, r18 |
-| Static IR drop per rail | at most 2% | 1.91% VDD, 1.45% VSS, at 101.2 mW (estimate, assumed macro power) | sign-off, r18 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; views check: 1,317 tracks free | M7 check and view check, r18 |
-| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r18 |
-| Global-route overflow | none | 0 | r18 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off, r18 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r18 |
+| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r20 |
+| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r20 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow aims at +3.0 ps | +10.0 ps, into a clock-gate enable | sign-off, r20 |
+| Hold, aged at SS and fresh at FF | slack at least 0; the flow aims at +4.5 ps at FF | +15.9 ps at SS; +4.7 ps at FF, from the port `reg_wdata[18]` | sign-off, r20 |
+| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 89.8 ps at SS; clock: none over, worst 48.9 ps at SS | sign-off, and `scripts/timing_report.sh`, r20 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 266.2 to 335.6 ps: spread 69.4 ps, extracted | `scripts/clock_tree_check.sh`, r20 |
+| Clock-tree wire on M6 and M7 | at least 90% | 91.3% of 10,283.3 um, 638 trunk nets (every clock net whose loads are buffers, inverters or clock gates) | `scripts/timing_report.sh`, r20 |
+| SLVT share of cells | at most 28% | 5.07% (2,675 of 52,738, spares included) | `scripts/check_slvt.tcl`, r20 |
+| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r20 |
+| Placed instances | about 50,000 | 52,738, of them 1,387 spares; taps, fill and macros excluded | sign-off, r20 |
+| Spare cells | at least 1.5% of cell area; every logic cell within 25 um of a free spare flip-flop | 2.37% (183.1 um2 in 73 groups); 21.1 um | `make spare-check`, r20 |
+| Timing models against the block | within 5 ps on every port bit | worst 2.0 ps at SS, 0.9 ps at FF, 850 checks a corner | model check of `make views`, r20 |
+| Static IR drop per rail | at most 2% | 1.36% VDD, 1.46% VSS, at 101.6 mW (estimate, assumed macro power) | sign-off, r20 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; 1,317 tracks reserved | M7 check and view check, r20 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r20 |
+| Global-route overflow | none | 0 | r20 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off, r20 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r20 |
 
 The run records in `runs/` give the figures with their report lines.
 `signoff/pending` lists every target that is not met yet with its figure and
@@ -60,46 +61,57 @@ cause.
 
 ## Release
 
-Release 1.2 is commit 5dc259b, tag `v1.2`, and is signed off. Its release run
-is r18: a clean clone, `make signoff NUM_CORES=14 RECORD=1` without a stop,
+Release 1.3 is commit 0009055, tag `v1.3`, and is signed off. Its release run
+is r20: a clean clone, `make signoff NUM_CORES=14 RECORD=1` without a stop,
 which built the views with their model check and ran the own checks on its
-database. The sign-off verdict was SIGNOFF PASS, `signoff run --release` on
-the same build gave SIGNOFF PASS on 28 checks, the record check among them, and every own check passed. The commits
-after 5dc259b on main change documents, run records and
-scripts that the flow and its checks do not run (`scripts/spare_clock_cost.tcl`,
-`scripts/integration_figures.tcl` and `scripts/layout_picture.py`), and the
-`make spare-check` target, which now prints the check's lines when it fails
-(`make signoff` runs the spare check in its own-check recipe).
+database, with SIGNOFF PASS and every own check passing. The commits after
+0009055 on main change documents, run records and `runs/signoff.csv` only.
+No ECO script or metal patch was written for 1.3: the change was laid out in
+a new run from the RTL.
 
-Changed from 1.1 (commit d2305ed, tag `v1.1`, release run r15, signed off;
-its tag is kept, and 1.1 was not rebuilt for this release):
+Changed from 1.2 (commit 5dc259b, tag `v1.2`, release run r18, signed off;
+its tag is kept):
 
-- Spare cells: a stage after global placement puts 73 groups of 19 cells
-  (1,387 cells, 183.1 um2, 2.37% of the cell area) on a lattice through the
-  core, fixed, tied and open. Scan stitching, the flow and floorplan checks,
-  the clock check, the SLVT check and the timing report tell them apart by
-  their prefix, and `make spare-check` joins the own checks
-  (*Narew-ACL specification*, section ECO readiness; *Narew-ACL integration
-  notes*, section Spare cells).
-- Timing models that carry the block's derates: a late and an early library
-  a corner, checked in `make views` on a test top against the netlist with
-  its SPEF within 5 ps on every port bit. The integration notes no longer ask
-  the top to add 50 ps at SS and 20 ps at FF.
-- The tree stage no longer relays a leaf net, and the ECO stage ends on its
-  own margins (4.0 ps setup at SS, 5.0 ps hold) or when a round stops gaining.
-- Margins against 1.1 (r15 to r18): setup at SS +3.2 to +4.7 ps, hold at FF
-  +4.5 to +6.6 ps, clock layer share 90.9% to 90.9%, core_clk spread 66.1 to
-  65.2 ps, worst clock transition at SS 45.5 to 45.1 ps, VDD drop 1.77% to
-  1.91%. The floors that the flow aims at after its last reroute are +3.0 ps
-  setup at SS and +4.5 ps hold at FF; the ECO's clean test uses 4.0 and
-  5.0 ps to stay above them, and no check fails a run between a floor and 0.
+- Core reset: one more flip-flop after the two-flop synchronizer gives the
+  reset, and the synchronizer's output clears `hdr_ready` and `vrd_valid`
+  one edge ahead of it, so no header is accepted at an edge at which the core
+  reset is active. Headers can be accepted at the first three core_clk edges
+  after `core_rst_n` falls, and are lost like those in flight; `hdr_ready`
+  can first be high at the 263rd edge after the rise (the 262nd in 1.2).
+  The register port starts an access only outside reset in both domains and
+  needed no change (*Narew-ACL interface*, section Resets).
+- Testbench: the reset window and the release edge are checked exactly at
+  every core reset, the run `reset_window` lets `core_rst_n` fall at six
+  points of the cycle on both issue parities, and an assertion in the issue
+  stage fails any run that accepts a header during the core reset.
+- Clock layer share: the timing report measures every clock net whose loads
+  are buffers, inverters or clock gates, by the definition that the tree
+  stage gives its trunk rule to (`is_clock_trunk` in `flow/common.tcl`); in
+  1.2 it left out the nets that feed the clock gates. The tree stage keeps
+  the cells on trunk nets out of the rows of the M6 strap pairs, runs its
+  late-gate search again after the macros hang on the tree, and balances in
+  up to 16 rounds.
+- Documents: the interface note and the specification were corrected where
+  they were false of the block (the verdict multiplexer, the floorplan and
+  pin plan) and completed where a reader had to guess.
+- Margins against 1.2 (r18 to r20): setup at SS +4.7 to +10.0 ps, hold at FF
+  +6.6 to +4.7 ps, core_clk spread 65.2 to 69.4 ps, worst clock transition
+  at SS 45.1 to 48.9 ps, VDD drop 1.91% to 1.36%. The clock layer share of
+  r18 was 90.9% over 532 nets on the definition of 1.2 and was not measured
+  on the full set; r20 reads 91.3% over all 638.
 
-Open in 1.2:
+Open in 1.3:
 
-- Thin margins: setup +4.7 ps at SS (1.7 ps over the flow's floor), hold
-  +6.6 ps at FF into an SRAM address (an estimate on the typical-only view),
-  clock layer share 90.9% against 90%, and the VDD drop 1.91% against 2% (an
-  estimate on assumed macro power).
+- Thin margins: hold +4.7 ps at FF (from the input `reg_wdata[18]`, 0.2 ps
+  over the flow's aim), the worst clock transition 48.9 ps at SS against
+  50 ps, and data transition 89.8 ps against 90 ps.
+- The bench sees the 1.2 reset fault only through the release edge: at the
+  ports, 1.2 and 1.3 take headers at the same edges after the fall. The
+  assertion in the issue stage is what shows the fault, and it runs in RTL
+  simulation only, not on the netlists.
+- Two mutants survive: a rule command acknowledged a few core cycles early,
+  and the counter slot flags kept through a core reset, which initialization
+  overwrites. Neither shows at the ports within the interface note's limits.
 - The final database keeps the `dont_touch` marks that the tree and ECO
   stages set on the spares and their tie nets; a metal-only change lifts them
   on what it uses.
@@ -107,9 +119,8 @@ Open in 1.2:
   top's driver and load only, not at the tables' points on either side.
 - What a spare flip-flop costs the tree is a placement estimate
   (`scripts/spare_clock_cost.tcl`), not an extracted figure.
-- The detailed route is not repeatable: r17, on the same machine with the
-  same flow and 14 threads, ended at setup +9.3 ps and hold +6.5 ps at FF
-  against r18's +4.7 and +6.6 ps, from identical placement databases.
+- The detailed route is not repeatable from run to run on the same inputs
+  (r17 and r18 differed by 4.6 ps of setup).
 
 ## Tools
 
