@@ -200,33 +200,33 @@ reads 0, and a read of it starts nothing.
 Register map
 ~~~~~~~~~~~~
 
-==============  ===========  ======  ======================================================
-Address         Name         Access  Contents
-==============  ===========  ======  ======================================================
-0x0000          ``ID``       RO      31:16 0x4143, 15:8 version 1, 7:0 ``PROFILES``
-0x0004          ``STATUS``   RO      0 initialization done
-0x0008          ``IRQ_STAT`` W1C     0 stage-1 parity, 1 stage-2 parity,
-                                     2 counter corrected, 3 counter double error
-0x000C          ``IRQ_EN``   RW      enables for the four ``IRQ_STAT`` bits
-0x0010          ``S1_LOG``   RO      first stage-1 parity error: 7:0 address, 9:8 way
-0x0014          ``S2_LOG``   RO      first stage-2 parity error: 7:0 address, 9:8 way
-0x0018          ``CNT_LOG``  RO      first counter error: 7:0 address, 9:8 bank,
-                                     16 double error
-0x0020 + 4i     ``DATA[i]``  RW      command data, i = 0 to 3, word bits 32i+31:32i
-0x0030          ``CMD``      WO      starts a command (table below)
-0x0040 + 4i     ``RDATA[i]`` RO      rule word of the last rule read, i = 0 to 3
-0x0050          ``CNT_PKT``  RO      24:0 packet count of the last counter read
-0x0054          ``CNT_BYTE`` RO      31:0 byte count of the last counter read
-0x0100 + 16w    ``HMASK1``   RW      stage-1 hash mask of way w, 4 words
-                                     (+0 bits 31:0 ... +12 bits 103:96)
-0x0140 + 16w    ``HMASK2``   RW      stage-2 hash mask of way w, 4 words (bits 91:0)
-0x0200 + 16p    ``PMASK1``   RW      stage-1 profile mask p, 4 words, p < ``PROFILES``
-0x0300 + 16p    ``PMASK2``   RW      stage-2 profile mask p, 4 words, p < ``PROFILES``
-0x0400 + 4n     ``DEFLABEL`` RW      11:0 stage-1 default label of egress port n
-0x0440 + 4c     ``DEFACTION`` RW     23:0 stage-2 default action of class c
-0x0500 + 8c     ``SEL_LO``   RW      class c: 4:0 ``SEL[c][0]`` ... 29:25 ``SEL[c][5]``
-0x0504 + 8c     ``SEL_HI``   RW      class c: 4:0 ``SEL[c][6]`` ... 19:15 ``SEL[c][9]``
-==============  ===========  ======  ======================================================
+==============  =============  ======  ======================================================
+Address         Name           Access  Contents
+==============  =============  ======  ======================================================
+0x0000          ``ID``         RO      31:16 0x4143, 15:8 version 1, 7:0 ``PROFILES``
+0x0004          ``STATUS``     RO      0 initialization done
+0x0008          ``IRQ_STAT``   W1C     0 stage-1 parity, 1 stage-2 parity,
+                                       2 counter corrected, 3 counter double error
+0x000C          ``IRQ_EN``     RW      enables for the four ``IRQ_STAT`` bits
+0x0010          ``S1_LOG``     RO      first stage-1 parity error: 7:0 address, 9:8 way
+0x0014          ``S2_LOG``     RO      first stage-2 parity error: 7:0 address, 9:8 way
+0x0018          ``CNT_LOG``    RO      first counter error: 7:0 address, 9:8 bank,
+                                       16 double error
+0x0020 + 4i     ``DATA[i]``    RW      command data, i = 0 to 3, word bits 32i+31:32i
+0x0030          ``CMD``        WO      starts a command (table below)
+0x0040 + 4i     ``RDATA[i]``   RO      rule word of the last rule read, i = 0 to 3
+0x0050          ``CNT_PKT``    RO      24:0 packet count of the last counter read
+0x0054          ``CNT_BYTE``   RO      31:0 byte count of the last counter read
+0x0100 + 16w    ``HMASK1``     RW      stage-1 hash mask of way w, 4 words
+                                       (+0 bits 31:0 ... +12 bits 103:96)
+0x0140 + 16w    ``HMASK2``     RW      stage-2 hash mask of way w, 4 words (bits 91:0)
+0x0200 + 16p    ``PMASK1``     RW      stage-1 profile mask p, 4 words, p < ``PROFILES``
+0x0300 + 16p    ``PMASK2``     RW      stage-2 profile mask p, 4 words, p < ``PROFILES``
+0x0400 + 4n     ``DEFLABEL``   RW      11:0 stage-1 default label of egress port n
+0x0440 + 4c     ``DEFACTION``  RW      23:0 stage-2 default action of class c
+0x0500 + 8c     ``SEL_LO``     RW      class c: 4:0 ``SEL[c][0]`` ... 29:25 ``SEL[c][5]``
+0x0504 + 8c     ``SEL_HI``     RW      class c: 4:0 ``SEL[c][6]`` ... 19:15 ``SEL[c][9]``
+==============  =============  ======  ======================================================
 
 Reset values: ``HMASK1``, ``HMASK2``, ``PMASK1`` and ``PMASK2`` all ones in their
 key width; everything else 0. Mask words above the key width read 0. A log
@@ -275,28 +275,28 @@ Ordering
 
 These are the outcomes where two requests meet on one entry or resource.
 
-=============================================  =============================================
-Case                                           Outcome
-=============================================  =============================================
-Rule write, and a lookup of the same entry     A header accepted after the ``CMD`` write is
-                                               acknowledged sees the new word. A header in
-                                               flight during the command sees the old or
-                                               the new word, never a mix.
-Rule read, and lookups                         No effect on lookups.
-Counter command, and a hit on the same counter The command is ordered by its slot: it
-                                               includes every hit of a header accepted before
-                                               the slot and none of a later one. Hits two,
-                                               four or six cycles apart are all counted.
-Read and clear, and hits                       No hit is lost or counted twice: the sum of
-                                               the returned counts and the final count is
-                                               the number of hits.
-Counter raw write, and a hit                   Ordered by slot, as a counter command.
-Configuration write under traffic              Each 32-bit register takes effect at one
-                                               cycle. A header in flight may see the old or
-                                               new value of each word, so a wide mask written
-                                               under traffic can be seen half written.
-Two register accesses                          Never overlap: the handshake serializes them.
-=============================================  =============================================
+==============================================  =============================================
+Case                                            Outcome
+==============================================  =============================================
+Rule write, and a lookup of the same entry      A header accepted after the ``CMD`` write is
+                                                acknowledged sees the new word. A header in
+                                                flight during the command sees the old or
+                                                the new word, never a mix.
+Rule read, and lookups                          No effect on lookups.
+Counter command, and a hit on the same counter  The command is ordered by its slot: it
+                                                includes every hit of a header accepted before
+                                                the slot and none of a later one. Hits two,
+                                                four or six cycles apart are all counted.
+Read and clear, and hits                        No hit is lost or counted twice: the sum of
+                                                the returned counts and the final count is
+                                                the number of hits.
+Counter raw write, and a hit                    Ordered by slot, as a counter command.
+Configuration write under traffic               Each 32-bit register takes effect at one
+                                                cycle. A header in flight may see the old or
+                                                new value of each word, so a wide mask written
+                                                under traffic can be seen half written.
+Two register accesses                           Never overlap: the handshake serializes them.
+==============================================  =============================================
 
 Resets
 ------
