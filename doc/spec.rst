@@ -804,8 +804,8 @@ TIEHIx1    1      a constant 1 for the fix
   other registers then arrive slightly later, which the fix's own timing run
   on the extracted layout must show. ``scripts/spare_clock_cost.tcl`` puts
   each group's first spare flip-flop on its nearest leaf in turn: on the
-  final database of r18 the leaf's registers arrived 0.5 ps later at the
-  median and 5.9 ps at most (placement estimate at SS, *Narew-ACL
+  final database of r21 the leaf's registers arrived 0.6 ps later at the
+  median and 5.5 ps at most (placement estimate at SS, *Narew-ACL
   integration notes*, section Spare cells).
 - Spares are kept by their placement status (FIRM, FIXED in the DEF), and
   carry no ``dont_touch`` while the tree is built, because ``dont_touch`` on
@@ -828,17 +828,17 @@ mostly in the SRAM pin channels and at the die's corners. Every logic cell is
 therefore within 25 um (Manhattan) of a group with a free flip-flop, which
 ``make spare-check`` measures on the final layout.
 
-The figures of the release run r18 (spare stage log, and ``make spare-check``
+The figures of the release run r21 (spare stage log, and ``make spare-check``
 on the final database):
 
 ==================================  ==========================================
-Figure                              Value (r18)
+Figure                              Value (r21)
 ==================================  ==========================================
 groups                              73 (53 on the lattice, 20 for coverage)
 spare cells                         1,387 (146 flip-flops, 73 clock gates)
-spare area                          183.1 um2, 2.37% of 7,740.1 um2 of
+spare area                          183.1 um2, 2.37% of 7,728.2 um2 of
                                     standard cells (at least 1.5%)
-farthest logic cell from a group    20.8 um (at most 25 um)
+farthest logic cell from a group    21.1 um (at most 25 um)
 with a free flip-flop
 farthest row site from a spare      21.2 um at the spare stage, on the
 flip-flop                           globally placed layout (lattice aim 22 um)
@@ -874,10 +874,10 @@ core_reset     ``core_rst_n`` at each phase of a register read  reset outcomes, 
                and in mid-traffic with changed configuration,   keep their data, access and
                a header and an access in the first cycle after  header wait for initialization
                the reset ends
-reset_window   ``core_rst_n`` falls at six points of the cycle,  headers taken at edges 1 to 3
-               with edge 1 on an issue and on a free cycle,     only, ``hdr_ready`` and
-               ``hdr_valid`` and ``vrd_ready`` held high        ``vrd_valid`` low from edge 4,
-                                                                ``hdr_ready`` first high at
+reset_window   ``core_rst_n`` falls at six points of the        headers taken at edges 1 to 3
+               cycle, with edge 1 on an issue and on a free     only, ``hdr_ready`` and
+               cycle, ``hdr_valid`` and ``vrd_ready`` held      ``vrd_valid`` low from edge 4,
+               high                                             ``hdr_ready`` first high at
                                                                 edge 263 after the rise
 reg_reset      ``reg_rst_n`` during a table command and a       started access completes as
                counter read, then an access in the first cycle  requested, next access gets its

@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with the aged late derates, placement parasitics and ideal
 clocks, and hold at FF with fresh derates, until a clock tree exists. After
 the tree it uses propagated clocks and global-route parasitics, and the
-figures of r10, r12 to r15, r17, r18 and r20 come from the sign-off run on extracted
+figures of r10, r12 to r15, r17, r18, r20 and r21 come from the sign-off run on extracted
 parasitics. DRC for those runs is the router's marker count. Cells
 exclude taps, fill and macros. Area is standard-cell area. A dash marks a
 figure that the run did not produce.
@@ -261,6 +261,19 @@ figure that the run did not produce.
      - 0
      - 0
      - 7,726
+   * - :doc:`r21_release_1_3_rebuild` (r21)
+     - 0009055
+     - 4
+     - GDS, views and sign-off in one uninterrupted run, every own check
+       passing; release 1.3 built again for the hand-off views and the
+       integration notes
+     - 52,756
+     - +18.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,728
 
 The record :doc:`r04_own_checks` shows each of the project's own checks
 failing once on a bad input.

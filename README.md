@@ -12,7 +12,7 @@ flat ASAP7 level, `narew_acl`, with 12 SRAM macros, closed at SS (0.63 V,
 
 ![Placed narew_acl](doc/images/narew_acl_place.png)
 
-*Final database of run r20 (commit 0009055, release 1.3): the eight rule
+*Final database of run r21 (commit 0009055, release 1.3): the eight rule
 SRAMs along the north edge in facing pairs, the four counter banks in the
 south row, cells coloured by unit (blue stage 1, green stage 2, orange
 crossbar and metadata ring, red counters, purple register port, cyan issue and
@@ -21,12 +21,14 @@ logic in grey. Made by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`, as `make picture`
 does.*
 
-**Status: signed off, release 1.3.** Run r20 (run record r20) was one
-uninterrupted `make signoff` from a clean clone of commit 0009055. Its
-sign-off gave SIGNOFF PASS on all 27 checks that apply, `signoff run --only
-lock` from this checkout passes, and every project script passed on the same
-database, the spare check and the timing-model check among them, so
-`signoff/pending` has no open row. RTL freeze is declared at commit bb82df4,
+**Status: signed off, release 1.3.** Runs r20 and r21 (run records r20 and
+r21) were each one uninterrupted `make signoff` from a clean clone of commit
+0009055. Each sign-off gave SIGNOFF PASS on all 27 checks that apply, and every
+project script passed on that run's database, the spare check and the
+timing-model check among them, so `signoff/pending` has no open row.
+`signoff lock` from this checkout passes. The figures below, the picture,
+`runs/signoff.csv` and the integration notes are those of r21, whose database
+and views go to the top. RTL freeze is declared at commit bb82df4,
 and the outline is frozen at commit 24d0fac. A later RTL change needs a reason
 from a report, a review or a failing test; the core-reset change of 1.3 came
 from a fault in the header handshake at reset. Figures that rest on the
@@ -36,24 +38,24 @@ typical-only SRAM views or the assumed macro power are marked as estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r20 |
-| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r20 |
-| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow aims at +3.0 ps | +10.0 ps, into a clock-gate enable | sign-off, r20 |
-| Hold, aged at SS and fresh at FF | slack at least 0; the flow aims at +4.5 ps at FF | +15.9 ps at SS; +4.7 ps at FF, from the port `reg_wdata[18]` | sign-off, r20 |
-| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 89.8 ps at SS; clock: none over, worst 48.9 ps at SS | sign-off, and `scripts/timing_report.sh`, r20 |
-| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 266.2 to 335.6 ps: spread 69.4 ps, extracted | `scripts/clock_tree_check.sh`, r20 |
-| Clock-tree wire on M6 and M7 | at least 90% | 91.3% of 10,283.3 um, 638 trunk nets (every clock net whose loads are buffers, inverters or clock gates) | `scripts/timing_report.sh`, r20 |
-| SLVT share of cells | at most 28% | 5.07% (2,675 of 52,738, spares included) | `scripts/check_slvt.tcl`, r20 |
-| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r20 |
-| Placed instances | about 50,000 | 52,738, of them 1,387 spares; taps, fill and macros excluded | sign-off, r20 |
-| Spare cells | at least 1.5% of cell area; every logic cell within 25 um of a free spare flip-flop | 2.37% (183.1 um2 in 73 groups); 21.1 um | `make spare-check`, r20 |
-| Timing models against the block | within 5 ps on every port bit | worst 2.0 ps at SS, 0.9 ps at FF, 850 checks a corner | model check of `make views`, r20 |
-| Static IR drop per rail | at most 2% | 1.36% VDD, 1.46% VSS, at 101.6 mW (estimate, assumed macro power) | sign-off, r20 |
-| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; 1,317 tracks reserved | M7 check and view check, r20 |
-| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r20 |
-| Global-route overflow | none | 0 | r20 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off, r20 |
-| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r20 |
+| Throughput | at least 500 Mpps | 500 Mpps | bench run workload, sign-off of r21 |
+| Latency, acceptance to verdict | at most 14 cycles | 12 cycles | bench run workload, sign-off of r21 |
+| Setup at SS, aged, core_clk 1.0 GHz | slack at least 0; the flow aims at +3.0 ps | +18.3 ps, into a clock-gate enable | sign-off, r21 |
+| Hold, aged at SS and fresh at FF | slack at least 0; the flow aims at +4.5 ps at FF | +16.0 ps at SS; +4.8 ps at FF, from the port `reg_wdata[18]` | sign-off, r21 |
+| Maximum transition | 90 ps data, 50 ps clock | data: none over, worst 83.6 ps at SS; clock: none over, worst 49.0 ps at SS | sign-off, and `scripts/timing_report.sh`, r21 |
+| Clock skew and insertion at SS | 80 ps and 350 ps | core_clk 266.1 to 335.4 ps: spread 69.3 ps, extracted | `scripts/clock_tree_check.sh`, r21 |
+| Clock-tree wire on M6 and M7 | at least 90% | 91.5% of 10,271.3 um, 638 trunk nets (every clock net whose loads are buffers, inverters or clock gates) | `scripts/timing_report.sh`, r21 |
+| SLVT share of cells | at most 28% | 5.07% (2,677 of 52,756, spares included) | `scripts/check_slvt.tcl`, r21 |
+| Outline | 1.5:1 from 50% utilization, locked die area | 252.72 x 168.48 um, 42,578.3 um2, 50.22%, frozen | sign-off goals and outline check, r21 |
+| Placed instances | about 50,000 | 52,756, of them 1,387 spares; taps, fill and macros excluded | `scripts/check_slvt.tcl`, r21 |
+| Spare cells | at least 1.5% of cell area; every logic cell within 25 um of a free spare flip-flop | 2.37% (183.1 um2 in 73 groups); 21.1 um | `make spare-check`, r21 |
+| Timing models against the block | within 5 ps on every port bit | worst 2.0 ps at SS, 0.9 ps at FF, 850 checks a corner | model check of `make views`, r21 |
+| Static IR drop per rail | at most 2% | 1.36% VDD, 1.46% VSS, at 101.6 mW (estimate, assumed macro power) | sign-off, r21 |
+| Every third M7 track free | no shape near a reserved track | 0 shapes on the routed layout; 1,317 tracks reserved | M7 check and view check, r21 |
+| Routing, DRC and LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing checks pass | sign-off, r21 |
+| Global-route overflow | none | 0 | r21 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off, r21 |
+| Coverage of lines and branches | 90% | 100% and 100%, one exclusion | sign-off, r21 |
 
 The run records in `runs/` give the figures with their report lines.
 `signoff/pending` lists every target that is not met yet with its figure and
@@ -61,10 +63,13 @@ cause.
 
 ## Release
 
-Release 1.3 is commit 0009055, tag `v1.3`, and is signed off. Its release run
-is r20: a clean clone, `make signoff NUM_CORES=14 RECORD=1` without a stop,
-which built the views with their model check and ran the own checks on its
-database, with SIGNOFF PASS and every own check passing. The commits after
+Release 1.3 is commit 0009055, tag `v1.3`, and is signed off. Its release
+runs are r20 and r21, each a clean clone with `make signoff NUM_CORES=14
+RECORD=1` without a stop, which built the views with their model check and
+ran the own checks on its database, with SIGNOFF PASS and every own check
+passing. The views, the GDS and the integration notes' figures of 1.3 are
+r21's. `signoff run --release` on r21's build gave SIGNOFF PASS (28 checks,
+the record check among them). The commits after
 0009055 on main change documents, run records and `runs/signoff.csv` only.
 No ECO script or metal patch was written for 1.3: the change was laid out in
 a new run from the RTL.
@@ -94,17 +99,18 @@ its tag is kept):
 - Documents: the interface note and the specification were corrected where
   they were false of the block (the verdict multiplexer, the floorplan and
   pin plan) and completed where a reader had to guess.
-- Margins against 1.2 (r18 to r20): setup at SS +4.7 to +10.0 ps, hold at FF
-  +6.6 to +4.7 ps, core_clk spread 65.2 to 69.4 ps, worst clock transition
-  at SS 45.1 to 48.9 ps, VDD drop 1.91% to 1.36%. The clock layer share of
+- Margins against 1.2 (r18 to r21): setup at SS +4.7 to +18.3 ps, hold at FF
+  +6.6 to +4.8 ps, core_clk spread 65.2 to 69.3 ps, worst clock transition
+  at SS 45.1 to 49.0 ps, VDD drop 1.91% to 1.36%. The clock layer share of
   r18 was 90.9% over 532 nets on the definition of 1.2 and was not measured
-  on the full set; r20 reads 91.3% over all 638.
+  on the full set; r21 reads 91.5% over all 638.
 
 Open in 1.3:
 
-- Thin margins: hold +4.7 ps at FF (from the input `reg_wdata[18]`, 0.2 ps
-  over the flow's aim), the worst clock transition 48.9 ps at SS against
-  50 ps, and data transition 89.8 ps against 90 ps.
+- Thin margins: hold +4.8 ps at FF (from the input `reg_wdata[18]`, 0.3 ps
+  over the flow's aim) and the worst clock transition 49.0 ps at SS against
+  50 ps. The worst data transition, 83.6 ps against 90 ps in r21, was
+  89.8 ps in r20.
 - The bench sees the 1.2 reset fault only through the release edge: at the
   ports, 1.2 and 1.3 take headers at the same edges after the fall. The
   assertion in the issue stage is what shows the fault, and it runs in RTL
@@ -119,8 +125,11 @@ Open in 1.3:
   top's driver and load only, not at the tables' points on either side.
 - What a spare flip-flop costs the tree is a placement estimate
   (`scripts/spare_clock_cost.tcl`), not an extracted figure.
-- The detailed route is not repeatable from run to run on the same inputs
-  (r17 and r18 differed by 4.6 ps of setup).
+- The detailed route is not repeatable from run to run on the same inputs:
+  r20 and r21, both clean builds of commit 0009055 at 14 threads, placed
+  and built the tree alike but routed differently, and differ by 8.3 ps of
+  setup at SS and 0.1 ps of hold at FF. A top takes the views and the
+  integration notes' figures of one run.
 
 ## Tools
 
