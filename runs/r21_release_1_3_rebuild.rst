@@ -14,11 +14,13 @@ the one that the integration notes, the README's figures, the picture and
 Repeat of r20
 -------------
 
-Nothing changed between r20 and r21: the same commit, thread count and tool
-versions. Every stage line up to global route equals r20's (spare stage,
-both late-gate searches, 12 balance rounds, 1,049 hold buffers, 1,542 trunk
-cells, 638 trunk nets, tree insertion 287.1 to 359.4 ps, global-route setup
-+1.2 ps and hold at FF -6.9 ps). The detailed route differed: the first ECO
+r21 ran the same commit at the same thread count as r20, on a newly set-up
+machine of the same kind; the tool versions of r20's machine were not
+recorded, so they were not compared. Every stage line up to global route
+that r20's record gives is the same in r21 (spare stage, the second
+late-gate search, 12 balance rounds, 1,049 hold buffers, 1,542 trunk cells,
+638 trunk nets, tree insertion 287.1 to 359.4 ps, global-route setup +1.2 ps
+and hold at FF -6.9 ps). The detailed route differed: the first ECO
 round read 73 slew misses where r20 read 79, and r21 took three ECO rounds
 where r20 took two.
 
